@@ -44,20 +44,27 @@ rest, less 5% data variation, is shared out.
      - 814
      - 790
    * - launching partition, register to pin
-     - 230
-     - 230
+     - 230 (285 from control's ``read_*``)
+     - 285
    * - top wires and buffers
-     - 300
-     - 300
+     - 300 (230 from control's ``read_*``)
+     - 230
    * - receiving partition, pin to endpoint
      - 250
-     - 200
+     - 250
    * - spare
-     - 34
-     - 60
+     - 34 (49 from control's ``read_*``)
+     - 25
 
 The macro's setup of 55 ps is its Liberty value of 50 ps with the 10% derate of a
 typical-only view, so that column is an estimate.
+
+The grant paths from control's arbiter to the slices' macros set the split of that column.
+The first layout missed by 45 ps in control (the arbiter registers and their output buffers)
+and by 38 ps in the slice (the read address to the macro pins), while flat timing passed the
+same paths by 82.9 ps or more, because the top's wires and buffers took about 200 ps of their
+300. We therefore moved 55 ps of the top's share to control and 50 ps to the slice, which leaves
+the top 230 ps for about 250 um of repeated wire and a spare of 25 ps.
 
 Partition port delays
 ---------------------
@@ -67,8 +74,9 @@ its port delay is what the period leaves once these and its own share, derated, 
 taken off:
 
 - output delay = 1000 - 30 - 1.05 x 230 = 728.5 ps, set to 730 ps
+- output delay of control's ``read_*`` = 1000 - 30 - 1.05 x 285 = 670.8 ps, set to 675 ps
 - input delay to a register = 1000 - 30 - 30 - 1.05 x 250 = 677.5 ps, set to 680 ps
-- input delay to a macro pin = 1000 - 30 - 55 - 1.05 x 200 = 705 ps
+- input delay to a macro pin = 1000 - 30 - 55 - 1.05 x 250 = 652.5 ps, set to 655 ps
 
 We round up to 5 ps, which takes time from the partition and never gives it. Minimum
 delays are 0 ps on every port but one pair. The macros' read address and enable need
@@ -87,7 +95,7 @@ depends on the arrival difference between the levels, so it is judged in flat ti
      - inside the partition
    * - vrf_slice
      - ``read_enable``, ``read_row``
-     - input 705
+     - input 655
      - macro ``ren_in`` and ``raddr_in``
    * - vrf_slice
      - ``read_collector``, ``read_slots``, ``select_*``, ``dispatch_take``, ``write_*``, ``reset``
@@ -95,18 +103,26 @@ depends on the arrival difference between the levels, so it is judged in flat ti
      - registers and clock-gate enables
    * - vrf_slice
      - ``operand0`` to ``operand2``
-     - output 730
+     - output 645
      - dispatch queue
    * - vrf_ctrl
      - intake head (``intake_valid`` to ``intake_segments``)
      - input 150
      - decode
    * - vrf_ctrl
-     - ``intake_stall``, ``dispatch_pop``, ``stat_clear``, ``decay_shift``, ``stat_index``, ``reset``
+     - ``intake_stall``, ``dispatch_pop``, ``stat_clear``, ``decay_shift``, ``stat_index``
      - input 680
      - registers
    * - vrf_ctrl
-     - ``intake_pop``, ``read_*``, ``select_*``, ``stat_data``
+     - ``reset``
+     - input 450
+     - about 2,100 registers
+   * - vrf_ctrl
+     - ``read_*``
+     - output 675
+     - arbiter and tag registers
+   * - vrf_ctrl
+     - ``intake_pop``, ``select_*``, ``stat_data``
      - output 730
      - registers, and the pop
    * - both
@@ -137,8 +153,8 @@ the clock terms (85 ps). The figures below are derated.
      - top segment (ps)
    * - slice ``operand*`` to ``dsp_operand*``
      - 450 out
-     - 241.5
-     - 193.5
+     - 325.5
+     - 109.5
    * - ``dsp_ready`` to ``dispatch_take`` to the slice queues
      - 450 in
      - 262.5 + 30
@@ -158,6 +174,16 @@ the clock terms (85 ps). The figures below are derated.
 
 ``write_accept`` is the tightest top segment: an AND gate and a buffer tree to four
 slices in 92 ps. It needs ``wb_valid`` and the gate near the middle of the south edge.
+
+The operand outputs took 241.5 ps at first and missed by 62.8 ps in the slice (the read
+pointer's fanout to the queue-head mux), while the top's segment is a port buffer in the row
+along the south edge and a few um of wire. The slice's share is therefore 310 ps before the
+derate, and the top keeps 109.5 ps.
+
+Control's ``reset`` comes from the top's reset register and spreads over about 2,100
+registers inside control. At the register budget control had 248 ps for that and missed by
+70.4 ps. The input delay is 450 ps, which gives control 467 ps and the top (450 - 85) / 1.05 =
+348 ps from its reset register to control's pin.
 
 Top port budgets
 ----------------

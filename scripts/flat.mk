@@ -41,7 +41,8 @@ ir-split:
 	python3 scripts/ir_split.py | tee build/flat/ir_split.txt
 
 # TESTS
-# A missing parasitics file, and a top netlist with one partition input cut, must each fail.
+# A missing parasitics file, a top netlist with one partition input cut, and func mode with
+# scan_en left free must each fail.
 flat_top_netlist = $(or $(TOP_NETLIST),$(firstword $(wildcard build/signoff/nidd_vrf/layout/final.v) build/nidd_vrf/final.v))
 
 .PHONY: test-flat-timing
@@ -61,6 +62,14 @@ test-flat-timing:
 	  > build/flat/test/cut_net.log 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ] || ! grep -q "FAIL: input u_slice_2/select_valid has no driver" build/flat/test/func_slow.txt; then \
 	  echo "flat timing did not fail on a cut net"; exit 1; \
+	fi
+	rm -f build/flat/test/func_slow.txt
+	sed -f tests/cases/flat_timing/scan_en_free.sed flow/constraints/nidd_vrf.sdc > build/flat/test/scan_en_free.sdc
+	status=0; \
+	SDC=build/flat/test/scan_en_free.sdc FLAT_DIR=build/flat/test $(flat_spef) $(flat_sta) \
+	  > build/flat/test/scan_en_free.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "not on a scan input held by scan_en = 0" build/flat/test/func_slow.txt; then \
+	  echo "flat timing did not fail with scan_en free in func mode"; exit 1; \
 	fi
 
 .PHONY: test-ir-split

@@ -455,8 +455,11 @@ set judged [expr {$mode eq "func" && $corner eq "slow"}]
 set share(launch) 230
 set share(top) 300
 set share(register) 250
-set share(macro) 200
+set share(macro) 250
 set share(top_register) [expr {$share(top) + $share(register)}]
+# Control's read outputs take 55 ps more, and the top's wires 70 ps less.
+set share(grant_launch) 285
+set share(grant_top) 230
 set derate 1.05
 
 # {launch latency, capture latency, slack, rows {arrival pin}} from one path of report_checks.
@@ -528,7 +531,11 @@ proc budgeted {label side through to receiving} {
   set words {}
   foreach {part time} $budget {
     if {$side eq "max" && $::judged} {
-      set limit [expr {$::share($part) * $::derate}]
+      set key $part
+      if {[string match grant* $label] && [info exists ::share(grant_$part)]} {
+        set key grant_$part
+      }
+      set limit [expr {$::share($key) * $::derate}]
       set over [expr {$time > $limit ? " OVER" : ""}]
       lappend words [format "%s %.1f/%.1f%s" $part $time $limit $over]
     } else {
@@ -572,6 +579,34 @@ foreach instance {u_slice_0 u_slice_1 u_slice_2 u_slice_3} {
 foreach side {max min} {
   budgeted "select to the top dispatch station" $side $select_pins $data_pins(top) top
 }
+
+# SCAN INPUTS IN FUNC
+# The top's constraints take the scan ports out of func timing. With that exception removed,
+# every path from a scan input must end on the scan input of a flop whose scan enable is held
+# at 0, where the flop takes its D input and the path carries nothing.
+if {$mode eq "func"} {
+  say ""
+  say "SCAN INPUTS IN FUNC"
+  unset_path_exceptions -from [get_ports scan_in*]
+  set scan_ends [find_timing_paths -from [get_ports scan_in*] -path_delay max \
+    -group_path_count 100000 -endpoint_path_count 1]
+  set held 0
+  foreach end $scan_ends {
+    set pin [$end pin]
+    set enable [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/SE]
+    if {[get_property $pin lib_pin_name] eq "SI" && [llength $enable] == 1
+        && [sta::pin_sim_logic_value $enable] eq "0"} {
+      incr held
+    } else {
+      fail "scan input path ends at [get_full_name $pin], not on a scan input held by scan_en = 0"
+    }
+  }
+  say "  paths from scan_in: [llength $scan_ends], ending on scan inputs held by scan_en = 0: $held"
+  if {[llength $scan_ends] == 0} {
+    fail "no path from scan_in found, so the check did not run"
+  }
+}
+
 close $paths
 say "  full paths: $paths_file"
 

@@ -70,3 +70,7 @@ top_layer = "M7"
 [[goal]]
 figure = "bench_dispatch_rate"
 min = 0.85
+
+[[goal]]
+figure = "die_area_um2"
+max = 53500

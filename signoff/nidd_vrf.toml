@@ -43,6 +43,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted and stitched after placement, and the RTL ties every scan output low"
 
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register block answers OKAY or SLVERR only, so the low bit of every AXI response is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are 32 bits wide and word aligned, so the byte offset of an AXI address is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[1]", "axi_wdata[2]", "axi_wdata[3]", "axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "the only writable fields are the statistics clear in bit 0 and the decay shift in bits 11 to 8 of the control register, so the other write-data bits and the strobes of bytes 2 and 3 are not stored"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_axi_n"]

@@ -29,6 +29,16 @@ modes = ["func"]
 input_ns = [0.0, 0.150]
 
 [[timing.port]]
+name = ["reset"]
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["read_*"]
+modes = ["func"]
+output_ns = [0.0, 0.675]
+
+[[timing.port]]
 name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.680]

@@ -26,7 +26,12 @@ output_pct = [0.0, 40.0]
 [[timing.port]]
 name = ["read_enable*", "read_row*"]
 modes = ["func"]
-input_ns = [0.040, 0.705]
+input_ns = [0.040, 0.655]
+
+[[timing.port]]
+name = ["operand0*", "operand1*", "operand2*"]
+modes = ["func"]
+output_ns = [0.0, 0.645]
 
 [[timing.port]]
 name = ["*"]

@@ -130,6 +130,17 @@ set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max $test_delay [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
+# In func the scan ports carry nothing to or from a functional register: scan_en is held low,
+# so every scan flop takes its D input, and the tester reads scan_out only in shift. The
+# partitions' timing views are written without case analysis and still check their scan
+# inputs at 1 GHz, so the scan ports are not timed in func. Flat timing, which reads the
+# partitions' own netlists, finds no path from a scan input to a register once this
+# exception is taken off again.
+if {$mode eq "func"} {
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to [get_ports scan_out*]
+}
+
 # RESETS
 # Both resets are asynchronous and reach only the presets of their vrf_sync stages. The
 # assertion is bounded to one clk period from the pin, and the hold check is dropped

@@ -61,14 +61,18 @@ set_input_delay {*}$outside -max $register_delay [get_ports intake_stall]
 set_input_delay {*}$outside -min 0 [get_ports intake_stall]
 
 # RESET
-set_input_delay {*}$outside -max $register_delay [get_ports reset]
+# Control spreads the reset over about 2,100 registers, so it takes 467 ps of the cycle and
+# leaves the top 348 ps from its reset register to the pin.
+set reset_delay [expr {$mode eq "shift" ? 0.4 * $period : 450}]
+set_input_delay {*}$outside -max $reset_delay [get_ports reset]
 set_input_delay {*}$outside -min 0 [get_ports reset]
 
 # BANK READS
 # Read enables and rows reach the slices' macro pins with no register between, so control
 # holds them for at least 40 ps after its clock, the share the slices count on.
+set read_delay [expr {$mode eq "shift" ? 0.4 * $period : 675}]
 set read_outputs [get_ports {read_*}]
-set_output_delay {*}$outside -max $output_delay $read_outputs
+set_output_delay {*}$outside -max $read_delay $read_outputs
 set_output_delay {*}$outside -min 0 $read_outputs
 set_output_delay {*}$outside -min -40 [get_ports {read_enable* read_row*}]
 

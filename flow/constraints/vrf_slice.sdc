@@ -53,9 +53,9 @@ set outside [at_mean_arrival clk]
 
 # BANK READS FROM CONTROL
 # Read enables and rows go straight to the macros' read pins, so the receiving share is
-# 200 ps to a macro pin. Control holds them for at least 40 ps after its clock, which
+# 250 ps to a macro pin. Control holds them for at least 40 ps after its clock, which
 # leaves the macro's hold to buffers that fit inside the setup share.
-set macro_delay [expr {$mode eq "shift" ? 0.4 * $period : 705}]
+set macro_delay [expr {$mode eq "shift" ? 0.4 * $period : 655}]
 set macro_hold [expr {$mode eq "shift" ? 0 : 40}]
 set bank_inputs [get_ports {read_enable* read_row*}]
 set_input_delay {*}$outside -max $macro_delay $bank_inputs
@@ -75,7 +75,9 @@ set select_inputs [get_ports {select_* dispatch_take}]
 set_input_delay {*}$outside -max $register_delay $select_inputs
 set_input_delay {*}$outside -min 0 $select_inputs
 
-set output_delay [expr {$mode eq "shift" ? 0.4 * $period : 730}]
+# The operands leave through a port buffer a few um from the slice's south edge, so the
+# slice takes 310 ps of the dispatch port's budget for its read pointer and queue-head mux.
+set output_delay [expr {$mode eq "shift" ? 0.4 * $period : 645}]
 set operands [get_ports {operand0* operand1* operand2*}]
 set_output_delay {*}$outside -max $output_delay $operands
 set_output_delay {*}$outside -min 0 $operands
