@@ -21,8 +21,8 @@ foreach line [split $text \n] {
     dict set settings $name $value
   }
 }
-foreach name {MAX_ROUTING_LAYER TARGET_UTILIZATION MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y SCAN_CHAINS \
-    PIN_SIDES} {
+foreach name {DIE_AREA CORE_AREA MAX_ROUTING_LAYER TARGET_UTILIZATION MACRO_ROWS_HALO_X \
+    MACRO_ROWS_HALO_Y SCAN_CHAINS PIN_SIDES} {
   if {![dict exists $settings $name]} {
     set common [file join [file dirname $::env(CONFIG)] .. common asap7.mk]
     set file [open $common]
@@ -46,6 +46,24 @@ if {[info exists ::env(EDIT)]} {
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
+
+# OUTLINE
+# The top's floorplan is derived from the partitions' outlines, so the die and core must be
+# exactly as configured.
+foreach {name box} [list DIE_AREA $die CORE_AREA $core] {
+  set found [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
+  set wanted [dict get $settings $name]
+  if {[llength $wanted] != 4} {
+    fail "$name is not four numbers"
+    continue
+  }
+  foreach a $found b $wanted {
+    if {abs($a - $b) > 0.001} {
+      fail "$name is {$found} in the database, not {$wanted}"
+      break
+    }
+  }
+}
 
 # ROUTING LAYERS
 if {[dict get $settings MAX_ROUTING_LAYER] ne "M5"} {
@@ -131,12 +149,18 @@ foreach macro $macros {
 }
 
 # MACRO LEGALITY
-# Macros sit on the manufacturing grid and overlap neither each other nor the cells.
+# Macros sit on the manufacturing grid and overlap neither each other nor the cells. Their
+# rows start on a multiple of 2.16 um, where the cell rows and the M4 tracks of the macro
+# pins line up.
 set grid [[ord::get_db_tech] getManufacturingGrid]
+set row_grid [ord::microns_to_dbu 2.16]
 foreach macro $macros {
   lassign [$macro getLocation] x y
   if {$x % $grid != 0 || $y % $grid != 0} {
     fail "macro [$macro getName] is off the manufacturing grid"
+  }
+  if {$y % $row_grid != 0} {
+    fail [format "macro %s starts at y %.3f um, off the 2.16 um row grid" [$macro getName] [microns $y]]
   }
   foreach other $macros {
     if {[$other getName] <= [$macro getName]} {
@@ -170,6 +194,32 @@ foreach inst [$block getInsts] {
 }
 if {$unconnected > 5} {
   fail "[expr {$unconnected - 5}] more supply pins are unconnected"
+}
+
+# SUPPLY STRAPS OVER MACROS
+# A macro crossed by a single M5 strap of a supply has about a quarter more drop than one
+# crossed by two, so every macro must be crossed by at least two of each.
+foreach macro $macros {
+  set box [$macro getBBox]
+  foreach supply {VDD VSS} {
+    set columns {}
+    set net [$block findNet $supply]
+    if {$net ne "NULL"} {
+      foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+          set layer [$wire getTechLayer]
+          if {$layer ne "NULL" && [$layer getName] eq "M5" && [$wire xMin] >= [$box xMin] &&
+              [$wire xMax] <= [$box xMax] && [$wire yMin] < [$box yMax] && [$wire yMax] > [$box yMin]} {
+            lappend columns [$wire xMin]
+          }
+        }
+      }
+    }
+    set crossings [llength [lsort -unique $columns]]
+    if {$crossings < 2} {
+      fail "macro [$macro getName] is crossed by $crossings M5 straps of $supply, not 2"
+    }
+  }
 }
 
 # Orientation: the pins of the kit's macro are on its west edge, so R0 and MX put them west

@@ -100,6 +100,9 @@ set port_order [lsort -real -index 1 $port_order]
 # STITCHING
 set flops [lsort -real -index $across $flops]
 set inverter_master [$db findMaster INVx1_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set core [$block getCoreArea]
+set port_buffers 0
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $report "chain position instance inverted"
 set first 0
@@ -148,10 +151,12 @@ foreach entry $port_order {
   }
 
   # The RTL ties scan_out low, through the port buffer once ports are buffered. The
-  # chain takes over the port buffer's input, or the port itself where there is none.
+  # chain takes over the port buffer's input. Where there is none, a buffer is added at
+  # the port, so that the port is driven by a cell of its own and not by the last flop's
+  # functional net. Detailed placement legalizes it.
   set scan_out [lindex $scan_outputs $chain]
   set port_net [$scan_out getNet]
-  set target $scan_out
+  set target {}
   if {$port_net ne "NULL"} {
     foreach iterm [$port_net getITerms] {
       set driver [$iterm getInst]
@@ -159,6 +164,20 @@ foreach entry $port_order {
         set target [$driver findITerm A]
       }
     }
+  }
+  if {$target eq {}} {
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    $scan_out disconnect
+    set port_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+    $scan_out connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    lassign [centre [$scan_out getBBox]] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set target [$buffer findITerm A]
+    incr port_buffers
   }
   $target disconnect
   $target connect $previous
@@ -192,3 +211,4 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 922 "Stitched $count scan flops into $chains chains of at most $length from the $edge edge."
+utl::info FLW 923 "Added $port_buffers scan_out port buffers."

@@ -15,9 +15,10 @@ export TIMING_MODE = merged
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 # The first synthesis gave 2,719 um2 of cells; with the eight macros (2,247 um2) that fills
-# the 82.5 x 125.3 um core to 48%.
-export DIE_AREA = 0 0 84.672 127.44
-export CORE_AREA = 1.08 1.08 83.592 126.36
+# the 75.6 x 136.08 um core to 48%. The outline is taller than wide, so that four slices
+# side by side and control above them give the die near 2:1.
+export DIE_AREA = 0 0 77.76 138.24
+export CORE_AREA = 1.08 1.08 76.68 137.16
 
 # FLOORPLAN TARGETS
 export TARGET_UTILIZATION = 48
