@@ -124,7 +124,9 @@ test-check-floorplan: place-vrf_slice
 	  status=0; \
 	  ODB=build/vrf_slice/placed.odb CONFIG=flow/vrf_slice/config.mk EDIT=$$edit \
 	    openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl > build/vrf_slice/check_$$(basename $$edit .tcl).log 2>&1 || status=$$?; \
-	  if [ $$status -ne 1 ]; then echo "check_floorplan did not fail on $$edit"; exit 1; fi; \
+	  if [ $$status -ne 1 ] || ! grep -q '^CHECK FAILED' build/vrf_slice/check_$$(basename $$edit .tcl).log; then \
+	    echo "check_floorplan did not fail on $$edit"; exit 1; \
+	  fi; \
 	done
 
 .PHONY: xcheck test-xcheck
@@ -195,26 +197,11 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: $(words $(SIGNOFF_STEPS)) steps passed"
 
-# HAND-OFF VIEWS
-# What chip integration reads, copied from the routed levels into one folder.
-.PHONY: handoff
-handoff: final-nidd_vrf $(addprefix abstract-,$(PARTITIONS))
-	mkdir -p build/handoff
-	for level in $(LEVELS); do \
-	  for file in final.gds final.v final.spef; do \
-	    cp build/$$level/$$file build/handoff/$$level.$${file#final.}; \
-	  done; \
-	done
-	for level in $(PARTITIONS); do \
-	  cp build/$$level/abstract/$$level.lef build/$$level/abstract/$${level}_*.lib build/handoff/; \
-	done
-	cp flow/constraints/nidd_vrf.sdc flow/constraints/vrf_slice.sdc flow/constraints/vrf_ctrl.sdc build/handoff/
-
 # CONTINUOUS INTEGRATION
 # The function checks need no layout, so they run beside the partition flows.
 CI_STEPS := $(addprefix function-,$(LEVELS)) $(addprefix early-,$(LEVELS)) test-layout-report \
   check-floorplan test-check-floorplan xcheck test-xcheck $(addprefix scan-,$(PARTITIONS)) test-scan-shift \
-  coverage test-ir-split
+  coverage test-ir-split test-handoff
 
 .PHONY: ci
 ci:
@@ -231,3 +218,4 @@ include flow/nidd_vrf/route.mk
 include scripts/reports.mk
 include tb/coverage.mk
 include scripts/flat.mk
+include scripts/handoff.mk
