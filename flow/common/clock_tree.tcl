@@ -15,3 +15,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     [$inst findITerm $pin] disconnect
   }
 }
+
+# CLOCK GATES
+# Synthesis maps every gate to ICGx1, which drives the root buffer of a gated tree of 128 to
+# 384 registers slowly. The stronger gate takes 11 ps off the slice's insertion.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $gate_master
+  }
+}

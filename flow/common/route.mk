@@ -4,6 +4,12 @@
 # they are. Each stage hashes its own settings, written to a file beside its product.
 tree_scripts = $(addprefix flow/common/,clock_tree.tcl macro_clocks.tcl post_cts.tcl)
 
+# Thread counts of the tree, routing and GDS stages are fixed for each level, because the
+# detailed router's result depends on them.
+ROUTE_CORES_vrf_slice = 8
+ROUTE_CORES_vrf_ctrl = 4
+ROUTE_CORES_nidd_vrf = 8
+
 # Clusters of 30 registers over 60 um left the leaf nets' slew near 70 ps at the slow
 # corner, over the kit's 60 ps, so the leaves are smaller.
 # The tree is repaired by post_cts.tcl after the constraints are read again. A hold margin
@@ -26,7 +32,7 @@ route_settings = HOLD_SLACK_MARGIN=5 SKIP_INCREMENTAL_REPAIR=1
 $(addprefix cts-,$(PARTITIONS)): cts-%: place-%
 	$(file >build/$*/cts.settings,$(tree_settings))
 	$(call staged,build/$*/cts.odb,build/$*/placed.odb.hash $(tree_scripts) build/$*/cts.settings $(call sdc_input,$*),\
-	  LEVEL_SDC=$(call sdc_input,$*) $(call orfs,$*) $(tree_settings) do-cts && \
+	  LEVEL_SDC=$(call sdc_input,$*) $(call orfs,$*) NUM_CORES=$(ROUTE_CORES_$*) $(tree_settings) do-cts && \
 	  cp $(call results,$*)/4_cts.odb build/$*/cts.odb && \
 	  cp $(call results,$*)/4_cts.sdc build/$*/cts.sdc)
 
@@ -34,7 +40,7 @@ $(addprefix cts-,$(PARTITIONS)): cts-%: place-%
 $(addprefix route-,$(PARTITIONS)): route-%: cts-%
 	$(file >build/$*/route.settings,$(route_settings))
 	$(call staged,build/$*/routed.odb,build/$*/cts.odb.hash build/$*/route.settings,\
-	  $(call orfs,$*) $(route_settings) do-route && \
+	  $(call orfs,$*) NUM_CORES=$(ROUTE_CORES_$*) $(route_settings) do-route && \
 	  cp $(call results,$*)/5_route.odb build/$*/routed.odb && \
 	  cp $(call results,$*)/5_route.sdc build/$*/routed.sdc)
 
@@ -42,7 +48,7 @@ $(addprefix route-,$(PARTITIONS)): route-%: cts-%
 .PHONY: $(addprefix final-,$(PARTITIONS))
 $(addprefix final-,$(PARTITIONS)): final-%: route-%
 	$(call staged,build/$*/final.odb,build/$*/routed.odb.hash build/$*/route.settings,\
-	  $(call orfs,$*) $(route_settings) SKIP_REPORT_METRICS=1 do-finish do-gds && \
+	  $(call orfs,$*) NUM_CORES=$(ROUTE_CORES_$*) $(route_settings) SKIP_REPORT_METRICS=1 do-finish do-gds && \
 	  for file in 6_final.odb 6_final.gds 6_final.v 6_final.sdc 6_final.spef; do \
 	    cp $(call results,$*)/$$file build/$*/$${file#6_}; \
 	  done)
