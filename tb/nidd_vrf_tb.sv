@@ -102,6 +102,7 @@ module nidd_vrf_tb;
   localparam int RESET_CLK = 1;
   localparam int RESET_AXI = 2;
   localparam int RESET_BOTH = 3;
+  localparam int RESET_MINIMUM = 16;  // clk cycles, 8 of axi_clk
 
   // Workload wave sizes
   localparam int WORKLOAD_SIZE [16] = '{3, 3, 3, 3, 2, 2, 2, 2, 1, 1, 0, 0, 0, 0, 0, 0};
@@ -1248,9 +1249,7 @@ module nidd_vrf_tb;
   // RESETS
   // A reset starts and ends at a random phase away from the clk edges. The SIMD drops its pending
   // write-backs at once and the AXI master its requests.
-  task automatic apply_reset(int which, int clk_cycles_long);
-    real phase = 0.15 + 0.5 * real'($urandom_range(0, 1000)) / 1000.0;
-    #(phase * period_ns);
+  function automatic void assert_reset(int which);
     if (which != RESET_AXI) begin
       rst_n = 1'b0;
       wb_valid = 1'b0;
@@ -1265,21 +1264,59 @@ module nidd_vrf_tb;
       axi_bready = 1'b0;
       axi_rready = 1'b0;
     end
-    resets_applied++;
-    #(real'(clk_cycles_long) * period_ns);
+  endfunction
+
+  function automatic void release_reset(int which);
     if (which != RESET_AXI)
       rst_n = 1'b1;
     if (which != RESET_CLK)
       rst_axi_n = 1'b1;
+  endfunction
+
+  task automatic apply_reset(int which, int clk_cycles_long);
+    real phase = 0.15 + 0.5 * real'($urandom_range(0, 1000)) / 1000.0;
+    #(phase * period_ns);
+    assert_reset(which);
+    resets_applied++;
+    #(real'(clk_cycles_long) * period_ns);
+    release_reset(which);
     @(posedge clk);
     #(drive_delay);
   endtask
 
+  // Overlapping resets
+  // The second domain's reset follows the first by lag cycles. Each lasts the minimum
+  // length, unless the first holds on until after the second ends.
+  task automatic apply_overlapping_reset(int first, bit first_ends_first, int lag);
+    int second = first == RESET_CLK ? RESET_AXI : RESET_CLK;
+    int hold_on = $urandom_range(1, 6);
+    real phase = 0.15 + 0.5 * real'($urandom_range(0, 1000)) / 1000.0;
+    #(phase * period_ns);
+    assert_reset(first);
+    #(real'(lag) * period_ns);
+    assert_reset(second);
+    resets_applied++;
+    if (first_ends_first) begin
+      #(real'(RESET_MINIMUM - lag) * period_ns);
+      release_reset(first);
+      #(real'(lag) * period_ns);
+      release_reset(second);
+    end else begin
+      #(real'(RESET_MINIMUM) * period_ns);
+      release_reset(second);
+      #(real'(hold_on) * period_ns);
+      release_reset(first);
+    end
+    @(posedge clk);
+    #(drive_delay);
+  endtask
+
+  // The power-on reset lasts the minimum length too, so that every run starts from it.
   task automatic power_on_reset();
     #(0.3 * period_ns);
     rst_n = 1'b0;
     rst_axi_n = 1'b0;
-    #(20.0 * period_ns);
+    #(real'(RESET_MINIMUM) * period_ns);
     rst_n = 1'b1;
     rst_axi_n = 1'b1;
     @(posedge clk);
@@ -2055,7 +2092,9 @@ module nidd_vrf_tb;
   endtask
 
   // Reset in mid-traffic
-  task automatic reset_in_traffic(int which);
+  // Order 0 asserts and releases both resets together. Orders 1 to 4 overlap them: clk first
+  // and released first, clk first and released last, then the same with the AXI reset first.
+  task automatic reset_in_traffic(int which, int clk_cycles_long, int order);
     logic [31:0] value;
     logic [1:0] response;
     bit aborted;
@@ -2081,7 +2120,10 @@ module nidd_vrf_tb;
       begin
         if (!in_valid)
           fail("reset in traffic without in_valid high");
-        apply_reset(which, 16 + $urandom_range(0, 12));
+        if (order == 0)
+          apply_reset(which, clk_cycles_long);
+        else
+          apply_overlapping_reset(order <= 2 ? RESET_CLK : RESET_AXI, order % 2 == 1, $urandom_range(1, 8));
         stop_reads = 1;
       end
     join
@@ -2133,10 +2175,11 @@ module nidd_vrf_tb;
   endtask
 
   // Reset in each cycle of a transfer
+  // The sweep steps in clk cycles, so that a reset starts in either half of an axi_clk cycle.
   task automatic reset_in_transfer(int which);
     int sweeps = 0;
     measure_transfer();
-    for (int cycle = 0; cycle <= transfer_cycles + 1; cycle++)
+    for (int cycle = 0; cycle <= 2 * transfer_cycles + 3; cycle++)
       for (int kind = 0; kind < 4; kind++) begin
         logic [31:0] written = 32'(($urandom_range(1, 14)) << 8);
         logic [31:0] previous = expected_control;
@@ -2163,9 +2206,11 @@ module nidd_vrf_tb;
               fail($sformatf("CONTROL write with a reset in cycle %0d answered SLVERR", cycle));
           end
           begin
-            repeat (cycle)
+            repeat (cycle / 2)
               axi_cycle();
-            apply_reset(which, 16);
+            if (cycle % 2)
+              clk_cycle();
+            apply_reset(which, RESET_MINIMUM);
             reset_done = 1;
           end
         join
@@ -2192,8 +2237,8 @@ module nidd_vrf_tb;
         if (value[0])
           fail("CONTROL STAT_CLEAR reads 1");
       end
-    $display("reset in transfer: %0d resets over %0d axi_clk cycles of CONTROL reads and writes", sweeps,
-             transfer_cycles + 2);
+    $display("reset in transfer: %0d resets over %0d clk cycles of CONTROL reads and writes", sweeps,
+             2 * transfer_cycles + 4);
   endtask
 
   // Intake offer in the first cycle after a reset
@@ -2203,7 +2248,7 @@ module nidd_vrf_tb;
       return;
     wait_quiet("reset with intake");
     fork
-      apply_reset(which, 16);
+      apply_reset(which, RESET_MINIMUM);
       begin
         while (rst_n)
           #(0.05 * period_ns);
@@ -2231,8 +2276,11 @@ module nidd_vrf_tb;
   endtask
 
   task automatic run_reset(int which, string name);
-    for (int i = 0; i < 2; i++)
-      reset_in_traffic(which);
+    reset_in_traffic(which, RESET_MINIMUM, 0);
+    reset_in_traffic(which, RESET_MINIMUM + $urandom_range(1, 12), 0);
+    if (which == RESET_BOTH)
+      for (int order = 1; order <= 4; order++)
+        reset_in_traffic(which, RESET_MINIMUM, order);
     reset_in_transfer(which);
     reset_with_intake(which);
     if (which != RESET_AXI) begin
