@@ -10,9 +10,21 @@ set pitch_x 20.0
 set pitch_y 40.0
 set pad 16.0
 set columns [expr {int(floor(($die_width - $pad) / $pitch_x)) + 1}]
-set rows [expr {int(floor(($die_height - $pad) / $pitch_y)) + 1}]
 set x_start [expr {($die_width - $pitch_x * ($columns - 1)) / 2}]
-set y_start [expr {($die_height - $pitch_y * ($rows - 1)) / 2}]
+
+# One bump row runs along the slices' supply middle, where the top's analysis draws their
+# current (pdn.tcl), and the others follow at the row pitch.
+set low 1e9
+set high -1e9
+foreach mpin [[[[ord::get_db] findMaster vrf_slice] findMTerm VDD] getMPins] {
+  foreach box [$mpin getGeometry] {
+    set low [expr {min($low, [$box yMin])}]
+    set high [expr {max($high, [$box yMax])}]
+  }
+}
+set slice_middle [expr {([[[$block findInst u_slice_0] getBBox] yMin] + ($low + $high) / 2.0) / $dbu}]
+set y_start [expr {$slice_middle - $pitch_y * floor(($slice_middle - $pad / 2) / $pitch_y)}]
+set rows [expr {int(floor(($die_height - $pad / 2 - $y_start) / $pitch_y)) + 1}]
 
 # M9 STRAPS
 foreach net_name {VDD VSS} {

@@ -31,13 +31,19 @@ export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 # Partitions and pins are placed with the floorplan, so that the placement stage keeps the pins.
 export FOOTPRINT_TCL = $(LEVEL_DIR)/footprint.tcl
 export MACRO_ROWS_HALO_X = 1.296
-export MACRO_ROWS_HALO_Y = 0.27
+# Rows stop one row short of the grid's halo around a partition, so that the top's M5 straps
+# reach the rails of the row nearest the partition.
+export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL = $(LEVEL_DIR)/bumps.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/port_buffers.tcl
+# Port buffers stand at their ports (port_buffers.tcl), and repair_design then buffers the long
+# nets behind them. It aims 20% under the slew limit, to leave room for the routed wires, which
+# placement only estimates.
+export PRE_RESIZE_TCL = $(LEVEL_DIR)/port_buffers.tcl
+export SLEW_MARGIN = 20
 
 # ROUTING
 export MAX_ROUTING_LAYER = M7

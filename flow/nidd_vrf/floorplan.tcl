@@ -19,7 +19,7 @@ set ctrl_y [snap_up [expr {$south_strip + $slice_height + $channel}] $step_y]
 set die_height [snap_up [expr {$ctrl_y + $ctrl_height + $north_strip}] 0.54]
 
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
-set ::env(CORE_AREA) [list $core_inset_x $south_strip \
+set ::env(CORE_AREA) [list $core_inset_x $core_inset_south \
   [expr {$die_width - $core_inset_x}] [expr {$die_height - $core_inset_north}]]
 
 # SUMMARY
@@ -32,5 +32,5 @@ puts [format "Partitions %.0f um2: vrf_slice %.3f x %.3f, vrf_ctrl %.3f x %.3f" 
   $slice_width $slice_height $ctrl_width $ctrl_height]
 puts [format "Top region %.0f um2 (%.1f%% of the die), synthesized top cells %.1f um2 (%.1f%% of the region)" \
   $top_region [expr {100 * $top_region / $die_area}] $top_cell_area [expr {100 * $top_cell_area / $top_region}]]
-puts [format "Channel %.3f um, flanks %.3f um each" [expr {$ctrl_y - $south_strip - $slice_height}] \
-  [expr {($die_width - $ctrl_width) / 2}]]
+puts [format "Channel %.3f um, flanks %.3f um each, south strip %.3f um" [expr {$ctrl_y - $south_strip - $slice_height}] \
+  [expr {($die_width - $ctrl_width) / 2}] $south_strip]

@@ -4,12 +4,15 @@
 set step_x 0.432
 set step_y 2.16
 set core_inset_x 0.864
+set core_inset_south 0.54  ;# band of south pins below the first row
 set core_inset_north 0.54
 
 # STRIPS AND CHANNELS
+# The south strip holds the port buffers of the dispatch, write-back and scan ports in the
+# rows between the pin band and the slices.
 set edge_margin 1.728
 set slice_gap 2.592
-set south_strip 2.16  ;# pins only, so the core starts at the slices
+set south_strip 4.32
 set channel 4.32
 set north_strip 2.16
 set west_flank_min 8.64

@@ -62,12 +62,47 @@ foreach pattern {dsp_valid dsp_ready dsp_wave* dsp_opcode* dsp_lane_mask* dsp_ds
 }
 set_io_pin_constraint -pin_names $south_control -region bottom:$middle_x0-$middle_x1
 
-# AXI ON THE WEST EDGE BESIDE THE NORTH STRIP
-set_io_pin_constraint -pin_names [port_names axi_*] -region left:[expr {$ctrl_y0 - 20.0}]-$die_height
+# AXI ON THE WEST EDGE ABOVE THE SLICES
+# The edge beside a slice has no rows, so the AXI ports start at the channel, where their port
+# buffers can stand.
+set slice_top [lindex [box_of u_slice_0] 3]
+set_io_pin_constraint -pin_names [port_names axi_*] -region left:$slice_top-$die_height
 
-# TEST ON THE EAST EDGE
-set test_pins [concat test_mode scan_en [port_names scan_in*] [port_names scan_out*]]
-set_io_pin_constraint -pin_names $test_pins -region right:*
+# SCAN PORTS BESIDE THEIR CHAINS
+# A slice's scan ports go on the south edge below its scan pins, so that each port buffer
+# stands in the south strip next to its port. The top's and control's chains, test_mode and
+# scan_en are on the east edge beside the east flank, which has rows.
+set flank_test {test_mode scan_en}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { ![regexp {^scan_(in|out)\[} $name] } {
+    continue
+  }
+  set owner {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { [[[$iterm getInst] getMaster] getName] eq "vrf_slice" } {
+      set owner [[$iterm getInst] getName]
+      set x [expr {[[$iterm getBBox] xCenter] / double($dbu)}]
+      if { ![info exists reach($owner)] } {
+        set reach($owner) [list $x $x]
+      }
+      lassign $reach($owner) low high
+      set reach($owner) [list [expr {min($low, $x)}] [expr {max($high, $x)}]]
+    }
+  }
+  if { $owner eq {} } {
+    lappend flank_test $name
+  } else {
+    lappend slice_test($owner) $name
+  }
+}
+foreach owner [array names slice_test] {
+  lassign $reach($owner) low high
+  set low [expr {max(2.0, $low - 6.0)}]
+  set high [expr {min($die_width - 2.0, $high + 6.0)}]
+  set_io_pin_constraint -pin_names $slice_test($owner) -region bottom:$low-$high
+}
+set_io_pin_constraint -pin_names $flank_test -region right:$ctrl_y0-$die_height
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 
