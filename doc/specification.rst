@@ -307,46 +307,228 @@ Floorplan
 The floorplan follows the data flow. The four slices sit side by side along the south edge, with
 the dispatch and write-back ports below them. Control is stretched along the north edge, with the
 intake ports above it and the AXI slave, registers and divider at its west end. Channels between
-partitions are at most 10 um wide and hold the top logic and the H-tree trunk.
+partitions are at most 10 um wide and hold the top logic, the repeaters and the H-tree.
 
 .. list-table::
    :header-rows: 1
 
-   * - Partition
-     - Starting utilization
-     - Planned outline
-   * - ``vrf_slice``
-     - 48% (macros included)
-     - 84.672 x 127.44 um
+   * - Part
+     - Width (um)
+     - Height (um)
+     - Set by
+   * - ``vrf_slice``, four in a row
+     - 77.76
+     - 138.24
+     - eight macros and 2,719 um2 of cells at 48%
    * - ``vrf_ctrl``
-     - 62%
-     - 216 x 14.85 um along the north edge
+     - 216.00
+     - 14.85
+     - 1,684 um2 of cells at 62%, stretched along the north edge
+   * - gaps between slices
+     - 2.592
+     -
+     - site and track grid
+   * - south strip
+     -
+     - 4.32
+     - pin band and 12 rows of port buffers
+   * - channel, slices to control
+     -
+     - 4.32
+     - top logic, repeaters, H-tree branches
+   * - north strip
+     -
+     - 2.43
+     - 2.16, rounded up to the die's 0.54 um grid
+   * - east and west margins
+     - 1.728
+     -
+     -
    * - die
-     - within 5% of partitions, channels and top logic
-     - 349.92 x 151.20 um
+     - 322.272
+     - 164.16
+     - 52,904 um2, 1.96:1
 
-The outlines follow from the first synthesis. A slice holds 2,719 um2 of standard cells and eight
-macros of 281 um2 each, so 48% needs about 10,800 um2. Its width is two macro pairs (4 x 8.36 um)
-with three channels for the slots, and the height follows. Control holds 1,684 um2 of cells, so
-62% gives about 2,700 um2, stretched to 216 um so that its south pins face the four slices. The
-die adds a 4.32 um channel between the slices and control, 2.59 um gaps between the slices and
-2.16 um strips at the north and south edges. The die comes out 2.31:1 rather than near 2:1, and
-the flanks beside control hold little logic. Both are open items of the floorplan.
+The width is the slice row, 4 x 77.76 + 3 x 2.592 + 2 x 1.728 um. The height stacks the south
+strip, a slice, the channel, control and the north strip, and control's corner stands on the
+2.16 um step of the partitions (146.88 um). The partitions cover 87.3% of the die. The die
+must stay near 2:1 (1.9 to 2.1) and at most 53,500 um2.
+
+The slice keeps the area that 48% utilization gives (about 10,750 um2), in a narrower and taller
+outline that brings the die near 2:1. Control holds 1,684 um2 of cells, so 62% gives about
+2,700 um2, stretched to 216 um so that its south pins face the four slices.
+
+Every port has a port buffer in the row nearest to it. The 2,064 data and lane-mask ports stand
+on M5 straight below the slice pins they drive or read, and the south strip's buffers and
+repeaters take 16% of its rows. A south port whose logic lies above the slices gets a repeater in the channel
+directly above its buffer, so the net crosses the slice in one straight stage. Rows stop 0.54 um
+short of a partition, one row clear of the grid's 0.27 um halo, so that the top's M5 straps reach
+both rails of the row next to a partition.
 
 In a slice the eight macros stand in two rows of four, in back-to-back pairs with their pins
 facing the logic channels between the pairs. One row holds threads 0 and 1 of each bank, the other
-threads 2 and 3. The slots sit in the channels and in the band below. Control pins are on the north
-edge with the clock pin at north centre, and the data pins on the south edge.
+threads 2 and 3. Both rows sit against the north edge, where the read enables and rows arrive
+from control. Read data leaves each macro at the south end of its pin edge, so the collector slots
+and the crossbar fill the channels and the 55 um band below the rows, and the dispatch queue and
+the write register sit along the south pins, beside the operand outputs and the write data. Each
+macro pair starts just west of an M5 strap pair, so that every macro is crossed by two strap
+pairs of each rail. Control pins are on the north edge with the clock pin at north centre, and
+the data pins on the south edge.
 
 Partitions route to M5 and bring their supply pins out on M5. The top routes to M7.
 
 Power
 -----
 
-The partitions have M1 and M2 rails and M5 straps. The top has M6 and M7 straps and an M8 and M9
-mesh, fed at bumps on every rail at a pitch of about 40 um over the slices. The static drop limit
-of 3% is shared as 1% in the partitions and 2% at the top, with 2 mW for each macro. The macros
-alone are near 2 W/mm2 over the slices.
+The static drop limit of 3% of the supply is shared as 1% in the partitions and 2% at the top.
+At the typical corner (0.7 V) the top's share is 14 mV on each rail.
+
+Currents
+~~~~~~~~
+
+The workload of the first layout drew 288.7 mW at TT. Each slice counts with the 70.16 mW of its
+own run and control with 5.97 mW, so the macros make nearly all of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - Current per rail (mA)
+   * - ``vrf_slice``, each
+     - 70.16
+     - 100.2
+   * - ``vrf_ctrl``
+     - 5.97
+     - 8.5
+   * - top cells
+     - 2.1
+     - 3.0
+   * - die
+     - 288.7
+     - 412
+
+The drop analysis at the top joins a partition's supply pins at one node and feeds each pin
+shape at its middle. A slice's 100 mA therefore reaches its fourteen M5 pins of each rail
+(7.2 mA each) along a single line across the slice, at 69.12 um above its lower edge. The M5 pins
+are 0.12 um wide (3.86 ohm/um), so the grid must land its vias on that line. In the first layout
+the nearest M6 straps crossed the pins 2.0 and 3.4 um from their middles, and the M5 between
+them took 56 of the 60 mV that the slices saw.
+
+Bumps and feed points
+~~~~~~~~~~~~~~~~~~~~~
+
+Bumps stand in a checkerboard, 20 um apart along a row and 40 um between rows, so each rail has
+a bump every 1,600 um2. One bump row runs along the slices' supply middle, and the others follow
+at 40 um. The die holds 32 bumps on each rail in four rows. The feed points of a bump are its
+rail's M9 straps under the 16 um pad, at the bump's centre and 6 um above and below it: 258
+points on VDD and 246 on VSS, about 1.6 mA each on average.
+
+Straps
+~~~~~~
+
+Sheet resistances are those of the sign-off analysis: M6 0.38 ohm/sq, M7 to M9 0.401 ohm/sq.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch of a rail (um)
+     - Where
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails of the top's rows
+   * - M5
+     - 0.12
+     - 5.4
+     - top's rows, reaching both rails of every row
+   * - M6
+     - 0.288
+     - 0.768 in the band, 5.376 elsewhere
+     - over each partition. One pair crosses each band of top rows (south strip, channel,
+       flanks, north strip)
+   * - M7
+     - 0.544
+     - 5.4
+     - over a slice one pair sits over each M5 pin pair, 0.16 um apart. Elsewhere 0.544 um apart
+   * - M8
+     - 2.0
+     - 6.0
+     - a pair straddles the slices' supply middle, centres 1.5 um either side
+   * - M9
+     - 2.0
+     - 6.0
+     -
+
+M8 and M9 carry no signals. The deck allows 2 um at most on them and asks 1 um of spacing for
+edges of 1 um or longer, so 2 um straps at a 6 um pair pitch give each rail a third of the
+layer, 1.2 ohm/sq per rail. Over each partition eight M6 straps alternate between the rails at
+0.384 um around the supply middle. Each pin then has a via of its own rail 0.19 um on one side of
+its middle and 0.58 um on the other, and the M7 straps over the pin pair keep the M6 run from V6
+to V5 under 0.3 um. The bump row on the same line leaves M9 little current to carry along the
+slice.
+
+Vias
+~~~~
+
+Every crossing of the top's M6 straps with a partition's M5 pins carries a via, except where a
+strap meets only a pin's tip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Array at a crossing
+     - Cut pitch (um)
+     - Why
+   * - V5
+     - two bar cuts of 0.024 x 0.288 um
+     -
+     - width of the M5 pin
+   * - V6
+     - 3 x 7 (M6 by M7)
+     - 0.08
+     - the deck's 45 nm spacing between V6 cuts
+   * - V7
+     - 25 x 7 (M7 by M8)
+     - 0.08
+     - the deck's 45 nm spacing between V7 cuts
+   * - V8
+     - 17 x 18 (M8 by M9)
+     - 0.114
+     - the deck's 57 nm spacing and the GDS check
+
+Drop by level
+~~~~~~~~~~~~~
+
+The top's drop was found by setting the levels ideal one after another, from M9 downwards, on
+the placed top with the loads above (the top cells' 2.1 mW spread by cell area) and the bump
+feed points. The worst slice is given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Drop on VDD (mV)
+   * - bumps, M9, V8 and M8
+     - 3.2
+   * - V7, M7 and V6
+     - 3.8
+   * - M6 and V5
+     - 3.8
+   * - M5 pins
+     - 0.0
+   * - slice, worst (limit 14)
+     - 10.8 (1.55%)
+   * - control
+     - 0.4
+   * - top cells
+     - 0.9
+
+VSS is within 0.1 mV of VDD. With the slices' own 0.96% the worst sum is about 2.5% of the
+supply, under the 3% limit.
 
 Verification
 ------------
