@@ -211,25 +211,43 @@ if {[llength $macro_lines]} {
   puts ""
 }
 
-# PARTITION TAPS
-# At the top, each partition's clock pin and the top's own registers are taps of the
-# H-tree, and their arrivals must lie close together.
+# H-TREE TAPS
+# At the top, each tap net of the H-tree (clock_tap_NAME_net) feeds a partition's clock pin,
+# the root of a top-logic tree or the clock divider, and the taps' arrivals must lie close
+# together. A tap's arrival is the mean over the pins of its net.
 set tap_limit 25
 set taps {}
+foreach net [$block getNets] {
+  if {![regexp {^clock_tap_(.+)_net$} [$net getName] -> tap_name]} {
+    continue
+  }
+  set arrivals {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [find_pin [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    set times [expr {$pin eq "" ? {} : [clock_times $pin rise]}]
+    if {![dict exists $times clk]} {
+      fail "tap $tap_name unclocked"
+      continue
+    }
+    lappend arrivals [lindex [dict get $times clk] 1]
+  }
+  if {[llength $arrivals]} {
+    lappend taps [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $tap_name]
+  }
+}
+set partitions 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni {vrf_slice vrf_ctrl}} {
-    continue
+  if {[[$inst getMaster] getName] in {vrf_slice vrf_ctrl}} {
+    incr partitions
   }
-  set pin [find_pin [$inst getName] clk]
-  set times [expr {$pin eq "" ? {} : [clock_times $pin rise]}]
-  if {![dict exists $times clk]} {
-    fail "[$inst getName]/clk unclocked"
-    continue
-  }
-  lappend taps [list [lindex [dict get $times clk] 1] [$inst getName]/clk]
+}
+if {$partitions && ![llength $taps]} {
+  fail "no H-tree tap net found"
 }
 if {[llength $taps]} {
-  lappend taps [list $register_mean(clk) "top registers"]
   set taps [lsort -real -index 0 $taps]
   foreach tap $taps {
     puts [format "tap %-16s %8.1f ps" [lindex $tap 1] [lindex $tap 0]]

@@ -64,8 +64,9 @@ define test_report
 endef
 
 .PHONY: test-clock-report test-layout-report
-test-clock-report: $(if $(ODB),,final-vrf_slice)
+test-clock-report: $(if $(ODB),,final-vrf_slice final-nidd_vrf)
 	$(call test_report,$(call clock_report,vrf_slice,fast),tests/cases/clock_report/*.tcl,clock_report)
+	$(call test_report,$(call clock_report,nidd_vrf,slow),tests/cases/clock_report_top/*.tcl,clock_report)
 
 test-layout-report: $(if $(ODB),,place-vrf_slice)
 	$(call test_report,ODB=$(or $(ODB),build/vrf_slice/placed.odb) CHAINS=build/vrf_slice/scan_chains.txt \

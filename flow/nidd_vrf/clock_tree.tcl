@@ -59,59 +59,38 @@ if {[llength $slices] != 4 || ![info exists partition_pin(u_ctrl)]} {
   error "Expected four slices and control on the clk net, found [array names partition_pin]"
 }
 
-# The trunk runs down from the port to the channel between the slices and control, and the
-# branches run along that channel to the slices' clock pins on their north edges.
+# CHANNEL
+# The tree runs along the channel between the slices and control.
 set slice_top 0.0
 foreach slice $slices {
   set slice_top [expr {max($slice_top, [microns [[[$block findInst [lindex $slice 0]] getBBox] yMax]])}]
 }
-set ctrl_bottom [microns [[[$block findInst u_ctrl] getBBox] yMin]]
+set ctrl_box [[$block findInst u_ctrl] getBBox]
+set ctrl_bottom [microns [$ctrl_box yMin]]
+set ctrl_middle [expr {([microns [$ctrl_box yMin]] + [microns [$ctrl_box yMax]]) / 2}]
 set channel_y [expr {($slice_top + $ctrl_bottom) / 2}]
 set slice_x [lmap slice $slices {lindex $slice 1}]
-set centre_x [expr {([lindex $slice_x 1] + [lindex $slice_x 2]) / 2}]
 set west_x [expr {([lindex $slice_x 0] + [lindex $slice_x 1]) / 2}]
 set east_x [expr {([lindex $slice_x 2] + [lindex $slice_x 3]) / 2}]
+set centre_x [expr {($west_x + $east_x) / 2}]
 
-# H-TREE
-set root [add_buffer clock_root BUFx16f_ASAP7_75t_R $port_x [expr {$die_top - 2.0}]]
-$clock_net setSigType CLOCK
-[$root findITerm A] connect $clock_net
-
-set centre [add_buffer clock_centre BUFx16f_ASAP7_75t_R $centre_x $channel_y]
-add_clock_net clock_trunk $root [list [$centre findITerm A]]
-
-set west [add_buffer clock_west BUFx16f_ASAP7_75t_R $west_x $channel_y]
-set east [add_buffer clock_east BUFx16f_ASAP7_75t_R $east_x $channel_y]
-
-# TAPS
-# Every tap has its own buffer, so that the balancing after the tree can pad each one alone.
-foreach slice $slices index {0 1 2 3} {
-  lassign $slice name x
-  set buffer [add_buffer clock_tap_$name BUFx12_ASAP7_75t_R $x $channel_y]
-  add_clock_net clock_tap_net_$name $buffer [list $partition_pin($name)]
-  lappend side([expr {$index < 2 ? "west" : "east"}]) [$buffer findITerm A]
-}
-add_clock_net clock_branch_west $west $side(west)
-add_clock_net clock_branch_east $east $side(east)
-
-lassign [pin_centre $partition_pin(u_ctrl)] ctrl_x
-set ctrl_tap [add_buffer clock_tap_u_ctrl BUFx12_ASAP7_75t_R [expr {$ctrl_x + 2.0}] $channel_y]
-add_clock_net clock_tap_net_u_ctrl $ctrl_tap [list $partition_pin(u_ctrl)]
-
+# TOP LOGIC BANDS
 # The top logic's registers lie in two bands, the channel below control and the north strip
-# above it. One tree over both crossed control a dozen times, so each band gets a tap of its
-# own at the centroid of its registers, where the stock builder roots its tree. Registers in
-# the flanks join the nearer band.
-set ctrl_middle [expr {([microns [[[$block findInst u_ctrl] getBBox] yMin]] + \
-  [microns [[[$block findInst u_ctrl] getBBox] yMax]]) / 2}]
+# above it. One tree over both crossed control a dozen times, so each band is a tap of its
+# own, and the stock builder roots its tree at the centroid of the band's registers.
+# Registers in the flanks join the nearer band.
 set band(channel) {}
 set band(north) {}
 foreach iterm $register_pins {
   lassign [pin_centre $iterm] x y
   lappend band([expr {$y > $ctrl_middle ? "north" : "channel"}]) $iterm
 }
-set band_nets {}
+set other_taps {}
 foreach name {channel north} {
+  set count [llength $band($name)]
+  if {$count == 0} {
+    continue
+  }
   set sum_x 0.0
   set sum_y 0.0
   foreach iterm $band($name) {
@@ -119,31 +98,122 @@ foreach name {channel north} {
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
-  set count [llength $band($name)]
-  set tap($name) [add_buffer clock_tap_$name BUFx12_ASAP7_75t_R [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  lappend band_nets [add_clock_net clock_tap_net_$name $tap($name) $band($name)]
+  lappend other_taps [list $name [expr {$sum_x / $count}] [expr {$sum_y / $count}] $band($name)]
   puts [format "Top logic tap %s: %d registers" $name $count]
 }
-
+lassign [pin_centre $partition_pin(u_ctrl)] ctrl_x ctrl_y
+lappend other_taps [list u_ctrl $ctrl_x $ctrl_y [list $partition_pin(u_ctrl)]]
 lassign [pin_centre $divider_pin] divider_x divider_y
-set divider_tap [add_buffer clock_tap_divider BUFx12_ASAP7_75t_R $divider_x $divider_y]
-add_clock_net clock_tap_net_divider $divider_tap [list $divider_pin]
+lappend other_taps [list divider $divider_x $divider_y [list $divider_pin]]
+
+# H-TREE
+# Every tap is four buffers below the clk pin: the root, the centre, a node and the tap's own
+# buffer. Each node drives two loads half a slice pitch away on either side along the
+# channel, so that every buffer of a level sees the same load and wire.
+set root [add_buffer clock_root BUFx16f_ASAP7_75t_R $port_x [expr {$die_top - 2.0}]]
+$clock_net setSigType CLOCK
+[$root findITerm A] connect $clock_net
+
+set centre [add_buffer clock_centre BUFx16f_ASAP7_75t_R $centre_x $channel_y]
+set trunk [add_clock_net clock_trunk_net $root [list [$centre findITerm A]]]
+
+set reach [expr {$east_x - $centre_x}]
+set half_pitch [expr {([lindex $slice_x 1] - [lindex $slice_x 0] + [lindex $slice_x 3] - [lindex $slice_x 2]) / 4}]
+set slice_drop 0.0
+foreach slice $slices {
+  set slice_drop [expr {$slice_drop + abs([lindex $slice 2] - $channel_y) / 4}]
+}
+
+# SLICE TAPS
+set nodes {}
+set node_nets {}
+foreach side {west east} x [list $west_x $east_x] pair {{0 1} {2 3}} {
+  set node [add_buffer clock_node_$side BUFx16f_ASAP7_75t_R $x $channel_y]
+  lappend nodes [$node findITerm A]
+  set loads {}
+  foreach index $pair {
+    lassign [lindex $slices $index] name tap_x
+    set buffer [add_buffer clock_tap_$name BUFx12_ASAP7_75t_R $tap_x $channel_y]
+    add_clock_net clock_tap_${name}_net $buffer [list $partition_pin($name)]
+    lappend loads [$buffer findITerm A]
+  }
+  lappend node_nets [add_clock_net clock_node_${side}_net $node $loads]
+}
+
+# OTHER TAPS
+# Control, the top logic bands and the divider each hang from a node of their own, with a
+# dummy load on the far side of it. Their sinks lie near the centre, so each path is folded
+# along the channel to the slices' length: the node and its tap buffer are placed so that
+# the node's distance from the centre plus the tap net's length equals the slices' branch
+# plus their tap net. Positions are searched in steps of 0.5 um.
+proc tap_place { sink_x sink_y centre_x channel_y reach half_pitch slice_drop } {
+  set die [[ord::get_db_block] getDieArea]
+  set low [expr {[microns [$die xMin]] + 1.0}]
+  set high [expr {[microns [$die xMax]] - 1.0}]
+  set best {}
+  foreach side {-1 1} {
+    foreach turn {-1 1} {
+      for {set step 0} {$step <= 2 * $reach} {incr step} {
+        set distance [expr {$step / 2.0}]
+        set node_x [expr {$centre_x + $side * $distance}]
+        set tap_x [expr {$node_x + $turn * $half_pitch}]
+        set dummy_x [expr {$node_x - $turn * $half_pitch}]
+        if {min($node_x, $tap_x, $dummy_x) < $low || max($node_x, $tap_x, $dummy_x) > $high} {
+          continue
+        }
+        set tap_wire [expr {abs($tap_x - $sink_x) + abs($sink_y - $channel_y)}]
+        set error [expr {abs($distance + $tap_wire - $reach - $slice_drop)}]
+        set score [list [expr {round($error * 2)}] $tap_wire]
+        if {$best eq "" || [lindex $score 0] < [lindex $best 0 0] ||
+            ([lindex $score 0] == [lindex $best 0 0] && $tap_wire < [lindex $best 0 1])} {
+          set best [list $score $node_x $tap_x $dummy_x]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "No place on the channel for a tap to ($sink_x, $sink_y)"
+  }
+  return [lrange $best 1 end]
+}
+
+set tap_nets {}
+foreach tap $other_taps {
+  lassign $tap name sink_x sink_y loads
+  lassign [tap_place $sink_x $sink_y $centre_x $channel_y $reach $half_pitch $slice_drop] node_x tap_x dummy_x
+  set node [add_buffer clock_node_$name BUFx16f_ASAP7_75t_R $node_x $channel_y]
+  lappend nodes [$node findITerm A]
+  set buffer [add_buffer clock_tap_$name BUFx12_ASAP7_75t_R $tap_x $channel_y]
+  set net [add_clock_net clock_tap_${name}_net $buffer $loads]
+  if {$name in {channel north}} {
+    lappend tap_nets $net
+  }
+  set dummy [add_buffer clock_dummy_$name BUFx12_ASAP7_75t_R $dummy_x $channel_y]
+  lappend node_nets [add_clock_net clock_node_${name}_net $node [list [$buffer findITerm A] [$dummy findITerm A]]]
+  set_dont_touch [get_cells [$dummy getName]]
+  puts [format "Tap %s: node at x %.2f, tap buffer at x %.2f, sink at (%.2f, %.2f)" $name $node_x $tap_x $sink_x $sink_y]
+}
+set branch [add_clock_net clock_branch_net $centre $nodes]
 
 # DIVIDED CLOCK
-# The divider's gate drives the divided clock's tree and the axi_aclk port on the west edge.
-# An x1 gate gave 200 ps of slew at the slow corner, so the gate is sized up and a strong
-# buffer beside it takes every load.
+# The divider's gate drives the divided clock's tree and the axi_aclk port. An x1 gate gave
+# 200 ps of slew at the slow corner, so the gate is sized up and a strong buffer beside it
+# takes every load. The port's own buffer is moved into the tree once it is built.
 set gate [$divider_pin getInst]
 $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 set divided_net [[$gate findITerm GCLK] getNet]
-set divided_loads [lsearch -all -inline -not -exact [$divided_net getITerms] [$gate findITerm GCLK]]
+set port_driver [[[$block findBTerm axi_aclk] getNet] getFirstOutput]
+set port_buffer [expr {$port_driver eq "NULL" ? "" : [$port_driver getInst]}]
+set divided_loads {}
+foreach iterm [$divided_net getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $port_buffer} {
+    lappend divided_loads $iterm
+  }
+}
 set divided_buffer [add_buffer clock_divided BUFx16f_ASAP7_75t_R $divider_x $divider_y]
 set divided_tree [add_clock_net clock_divided_net $divided_buffer $divided_loads]
 [$divided_buffer findITerm A] connect $divided_net
 $divided_net setSigType CLOCK
-
-add_clock_net clock_branch $centre [list [$west findITerm A] [$east findITerm A] \
-  [$ctrl_tap findITerm A] [$tap(channel) findITerm A] [$tap(north) findITerm A] [$divider_tap findITerm A]]
 
 # The H-tree's buffers are legalized once and then held, because the tree builder moves the
 # driver of a net that it builds, and later legalizing would spread them from their nodes.
@@ -165,18 +235,18 @@ puts [format "Clock trunk from (%.2f, %.2f) to the channel at y %.2f, centre x %
 # allow only a few wide widths.
 set_routing_layers -clock M6-M7
 create_ndr -name clock_trunk -spacing {M6:M7 *2} -width *1
-foreach net_name {clk clock_trunk clock_branch clock_branch_west clock_branch_east} {
-  assign_ndr -ndr clock_trunk -net $net_name
+foreach net [concat $clock_net $trunk $branch $node_nets] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
 # Timing estimates of those nets use the upper layers too.
 set_wire_rc -clock -layer M6
 
 # STOCK TREES BELOW THE TOP TAPS
-# Only the top logic's tap nets and the divided clock behind the gate are built; the H-tree
+# Only the top logic's tap nets and the divided clock behind the gate are built. The H-tree
 # and the partition taps stay as placed here.
 set tree_args [list -sink_clustering_enable -repair_clock_nets \
-  -clk_nets [concat [lmap net $band_nets {$net getName}] [$divided_tree getName]]]
+  -clk_nets [concat [lmap net $tap_nets {$net getName}] [$divided_tree getName]]]
 foreach {variable flag} {CTS_BUF_LIST -buf_list CTS_CLUSTER_SIZE -sink_clustering_size \
   CTS_CLUSTER_DIAMETER -sink_clustering_max_diameter CTS_BUF_DISTANCE -distance_between_buffers} {
   if {[info exists ::env($variable)] && $::env($variable) ne ""} {

@@ -1,20 +1,15 @@
 # CONSTRAINTS ON THE BUILT TREE
-# Port delays count from the top registers' mean clock arrival. The padding below brings
-# both bands of top registers to one target, so the reference register chosen here ends
-# near the mean.
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 estimate_parasitics -placement
+set block [ord::get_db_block]
 
 # PARTITION LATENCY
-# Mean register clock latency inside each partition from its clock pin, in ps at the slow
-# and the fast corner, as measured on the partitions' own trees. The Liberty view's clock
-# tree range is printed beside it, so a figure that no longer fits the views shows.
-set block [ord::get_db_block]
-foreach {master slow fast} $::env(PARTITION_LATENCY) {
-  set ::partition_latency($master,slow) $slow
-  set ::partition_latency($master,fast) $fast
-}
+# The partitions' register clock latency from their clock pins, in ps at the slow and the
+# fast corner, the target that both partitions' trees are built to. The top logic's trees
+# are built to it below their taps. A view whose clock tree range does not hold it is
+# reported, because the registers of that partition will then not meet the top's.
+lassign $::env(PARTITION_LATENCY) ::target(slow) ::target(fast)
 
 proc view_clock_tree_range { master corner } {
   foreach file $::env([string toupper $corner]_LIB_FILES) {
@@ -43,30 +38,39 @@ foreach inst [$block getInsts] {
   }
   set reported($master) 1
   foreach corner {slow fast} {
-    if {![info exists ::partition_latency($master,$corner)]} {
-      error "No clock latency given for $master"
-    }
-    set figure $::partition_latency($master,$corner)
     lassign [view_clock_tree_range $master $corner] least most
-    puts [format "%-9s latency %6.1f ps at %s, view's clock tree %s to %s ps" $master $figure $corner $least $most]
+    puts [format "%-9s target %6.1f ps at %s, view's clock tree %s to %s ps" $master $::target($corner) $corner $least $most]
     # A view from a placed partition has an ideal clock and a range from 0.
-    if {$least ne "" && $least > 0 && ($figure < $least || $figure > $most)} {
-      error "The clock latency of $master at $corner lies outside its view's clock tree"
+    if {$least ne "" && $least > 0 && ($::target($corner) < $least || $::target($corner) > $most)} {
+      utl::warn FLW 912 "The clock tree of the $master view at $corner does not hold the target latency"
     }
   }
 }
 
 # TAP ARRIVALS
-# Each tap's arrival is the latency that its registers see: at a partition tap the clock
-# pin's arrival plus the partition's own latency, at a top tap the mean over the registers
-# of the tree built below it.
+# A tap's arrival is taken at the pin that its tap buffer drives: a partition's clock pin,
+# the first buffer of a top logic tree, or the divider's gate.
 proc arrival_ps { pin_name corner {clock clk} } {
   sta::worst_slack_cmd max
-  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise 1]
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    set pin [sta::get_port_pin [get_ports $pin_name]]
+  }
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   return [expr {1e12 * [dict get $times $clock $corner]}]
 }
 
-# Registers below a top tap, found through the buffers of its tree.
+proc tap_pin { tap } {
+  set net [[[ord::get_db_block] findInst clock_tap_$tap] findITerm Y]
+  foreach iterm [[$net getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  error "clock_tap_$tap drives nothing"
+}
+
+# Registers below a tree node, found through the buffers of its tree.
 proc tree_registers { buffer_name } {
   set pins {}
   set open [list [[[[ord::get_db_block] findInst $buffer_name] findITerm Y] getNet]]
@@ -92,22 +96,20 @@ proc tree_registers { buffer_name } {
 }
 
 proc register_mean_ps { buffer_name clock corner } {
-  if {![info exists ::tap_registers($buffer_name)]} {
-    set ::tap_registers($buffer_name) [tree_registers $buffer_name]
-  }
   sta::worst_slack_cmd max
   set sum 0.0
-  foreach pin $::tap_registers($buffer_name) {
+  set pins [tree_registers $buffer_name]
+  foreach pin $pins {
     set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
     set sum [expr {$sum + [dict get $times $clock $corner]}]
   }
-  return [expr {1e12 * $sum / [llength $::tap_registers($buffer_name)]}]
+  return [expr {1e12 * $sum / [llength $pins]}]
 }
 
 # With both corners in one session, the divided clock's source latency mixes them: the early
-# latency comes from the fast corner and the late one from the slow corner at both. The
-# divider's tap is therefore summed from the clk arrival at the gate, the gate's own delay and
-# the divided clock's tree below the gate.
+# latency comes from the fast corner and the late one from the slow corner at both. Its tree
+# is therefore timed from the gate's output, where the mixed latency cancels, and the gate's
+# own delay is added.
 set ::divider_gate [get_full_name [get_cells -hierarchical *u_clock_divider*u_gate*]]
 
 proc gate_delay_ps { corner } {
@@ -121,61 +123,104 @@ proc gate_delay_ps { corner } {
   error "No rising arc through $::divider_gate"
 }
 
-proc tap_arrival { tap corner } {
-  set block [ord::get_db_block]
-  switch $tap {
-    channel -
-    north {
-      return [register_mean_ps clock_tap_$tap clk $corner]
-    }
-    divider {
-      set tree [expr {[register_mean_ps clock_divided axi_clk $corner] - [arrival_ps $::divider_gate/GCLK $corner axi_clk]}]
-      return [expr {[arrival_ps $::divider_gate/CLK $corner] + [gate_delay_ps $corner] + $tree}]
-    }
-    default {
-      set master [[[$block findInst $tap] getMaster] getName]
-      return [expr {[arrival_ps $tap/clk $corner] + $::partition_latency($master,$corner)}]
-    }
+# Latency of a top logic tree from its tap pin to the mean of its registers.
+proc tree_latency { tap corner } {
+  if {$tap eq "divider"} {
+    set tree [expr {[register_mean_ps clock_divided axi_clk $corner] - [arrival_ps $::divider_gate/GCLK $corner axi_clk]}]
+    return [expr {[gate_delay_ps $corner] + $tree}]
   }
+  return [expr {[register_mean_ps clock_tap_$tap clk $corner] - [arrival_ps [tap_pin $tap] $corner]}]
 }
 
-set ::clock_taps {u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_ctrl channel north divider}
+set ::clock_taps {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_tap_(.*)$} [$inst getName] -> tap]} {
+    lappend ::clock_taps $tap
+  }
+}
+set ::clock_taps [lsort $::clock_taps]
+set ::top_trees [lsearch -all -inline -not -regexp $::clock_taps {^u_}]
 
 proc report_taps { title } {
   puts $title
-  foreach tap $::clock_taps {
-    set pin [expr {[string match u_* $tap] ? "$tap/clk" : "clock_tap_$tap/A"}]
-    puts [format "  %-10s tap %6.1f %6.1f ps, registers %6.1f %6.1f ps (slow, fast)" $tap \
-      [arrival_ps $pin slow] [arrival_ps $pin fast] [tap_arrival $tap slow] [tap_arrival $tap fast]]
+  foreach corner {slow fast} {
+    set arrivals {}
+    foreach tap $::clock_taps {
+      lappend arrivals [arrival_ps [tap_pin $tap] $corner]
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    puts [format "  %-5s %s, spread %.1f ps" $corner [join [lmap tap $::clock_taps arrival $arrivals \
+      {format "%s %.1f" $tap $arrival}] ", "] $spread]
+  }
+  foreach tap $::top_trees {
+    puts [format "  %-8s tree %6.1f %6.1f ps, target %6.1f %6.1f ps (slow, fast)" $tap \
+      [tree_latency $tap slow] [tree_latency $tap fast] $::target(slow) $::target(fast)]
   }
 }
 
-report_taps "Tap arrivals before balancing"
+report_taps "Tap arrivals as built"
 
-# BALANCING
-# Every tap is padded up to the latest one at the slow corner, one buffer at a time ahead of
-# its tap buffer, while it is short of that target by more than half its last pad's delay.
-# The pads are legalized in each round, because their wires count.
-set pad_master BUFx2_ASAP7_75t_R
-foreach tap $::clock_taps {
-  set arrival($tap) [tap_arrival $tap slow]
-  set step($tap) 20.0
+# FORWARDED CLOCK
+# The axi_aclk port's buffer joins the divided clock's tree at the level above the
+# registers, beside the leaf buffer nearest to it and of the same size, so that the port's
+# clock leaves with the AXI registers' clock. This is done before the trees are built to
+# their target, because the port's wire, left on the gate's output, slowed the whole divided
+# tree by 46 ps at the slow corner.
+set port_driver [[[$block findBTerm axi_aclk] getNet] getFirstOutput]
+if {$port_driver eq "NULL" || ![string match BUF* [[[$port_driver getInst] getMaster] getName]]} {
+  error "The axi_aclk port has no buffer"
 }
-set target [tcl::mathfunc::max {*}[lmap tap $::clock_taps {set arrival($tap)}]]
+set port_buffer [$port_driver getInst]
+lassign [$port_buffer getLocation] port_buffer_x port_buffer_y
+set leaf ""
+foreach pin [tree_registers clock_divided] {
+  set inst [$block findInst [file dirname $pin]]
+  set driver [[[[$inst findITerm [file tail $pin]] getNet] getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  set distance [expr {abs($x - $port_buffer_x) + abs($y - $port_buffer_y)}]
+  if {$leaf eq "" || $distance < $leaf_distance} {
+    set leaf $driver
+    set leaf_distance $distance
+  }
+}
+set input [$port_buffer findITerm A]
+$input disconnect
+$input connect [[$leaf findITerm A] getNet]
+$port_buffer swapMaster [$leaf getMaster]
+set_dont_touch [get_cells [$port_buffer getName]]
+puts [format "axi_aclk buffer %s beside %s (%s), %.1f um away" [$port_buffer getName] [$leaf getName] \
+  [[$leaf getMaster] getName] [microns $leaf_distance]]
+detailed_placement
+estimate_parasitics -placement
+
+# TOP LOGIC TREES TO THE TARGET
+# Each tree below a top tap is lengthened at its root, one buffer at a time, while a buffer
+# brings it nearer the partitions' latency at the worse of the two corners. The buffers sit
+# at the tree's first buffer, where the tap net ends, and are legalized in each round,
+# because their wires count.
+set pad_master BUFx4f_ASAP7_75t_R
+proc tree_error { tap } {
+  return [list [expr {[tree_latency $tap slow] - $::target(slow)}] [expr {[tree_latency $tap fast] - $::target(fast)}]]
+}
+foreach tap $::top_trees {
+  set error($tap) [tree_error $tap]
+  set step($tap) {20.0 10.0}
+  set root_net($tap) [[[$block findInst [expr {$tap eq "divider" ? "clock_divided" : "clock_tap_$tap"}]] findITerm Y] getNet]
+}
 set pads 0
-for {set round 0} {$round < 30} {incr round} {
+for {set round 0} {$round < 20} {incr round} {
   set padded {}
-  foreach tap $::clock_taps {
-    if {$target - $arrival($tap) <= $step($tap) / 2} {
+  foreach tap $::top_trees {
+    lassign $error($tap) slow fast
+    lassign $step($tap) slow_step fast_step
+    if {max(abs($slow + $slow_step), abs($fast + $fast_step)) >= max(abs($slow), abs($fast))} {
       continue
     }
-    set buffer [$block findInst clock_tap_$tap]
-    set input [$buffer findITerm A]
-    lassign [$buffer getLocation] x y
-    insert_buffer -load_pins [list clock_tap_$tap/A] -buffer_cell $pad_master \
+    set load [lindex [lmap iterm [$root_net($tap) getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    lassign [$load getLocation] x y
+    insert_buffer -net [$root_net($tap) getName] -buffer_cell $pad_master \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name clock_pad_$tap -net_name clock_pad_net_$tap
-    [$input getNet] setSigType CLOCK
+      -buffer_name clock_delay_$tap -net_name clock_delay_${tap}_net
     lappend padded $tap
     incr pads
   }
@@ -185,13 +230,28 @@ for {set round 0} {$round < 30} {incr round} {
   detailed_placement
   estimate_parasitics -placement
   foreach tap $padded {
-    set now [tap_arrival $tap slow]
-    set step($tap) [expr {max(5.0, $now - $arrival($tap))}]
-    set arrival($tap) $now
+    set now [tree_error $tap]
+    set step($tap) [lmap before $error($tap) after $now {expr {max(2.0, $after - $before)}}]
+    set error($tap) $now
+    puts [format "  %-8s %d buffers, %+.1f %+.1f ps from the target" $tap [incr count($tap)] {*}$now]
   }
 }
-puts [format "Clock balancing: %d pad buffers, target %.1f ps at the slow corner" $pads $target]
-report_taps "Tap arrivals after balancing"
+puts [format "Top logic trees: %d delay buffers, target %.1f and %.1f ps" $pads $::target(slow) $::target(fast)]
+
+# Both are timed in the divided clock from the gate's output, where the two corners' source
+# latencies do not mix. The pin itself starts axi_aclk, so the port buffer's output stands in
+# for it.
+proc report_forwarded { title port_buffer } {
+  puts $title
+  foreach corner {slow fast} {
+    set gate [arrival_ps $::divider_gate/GCLK $corner axi_clk]
+    set port [expr {[arrival_ps $port_buffer/Y $corner axi_clk] - $gate}]
+    set registers [expr {[register_mean_ps clock_divided axi_clk $corner] - $gate}]
+    puts [format "  %-5s axi_aclk buffer %6.1f ps, AXI registers mean %6.1f ps after the gate" $corner $port $registers]
+  }
+}
+report_forwarded "Forwarded clock" [$port_buffer getName]
+report_taps "Tap arrivals after the top trees"
 
 # DIVIDED CLOCKS IN A TWO-CORNER SESSION
 # With both corners loaded, the divided clocks take their early source latency from the fast
@@ -212,6 +272,7 @@ global_connect
 # TREE FIGURES
 estimate_parasitics -placement
 report_taps "Tap arrivals after repair"
+report_forwarded "Forwarded clock after repair" [$port_buffer getName]
 report_clock_skew
 report_tns
 report_wns

@@ -4,13 +4,15 @@
 # they are.
 top_tree_scripts = $(addprefix flow/nidd_vrf/,clock_tree.tcl post_cts.tcl)
 
-# Mean register clock latency inside each partition from its clock pin, in ps at the slow
-# and the fast corner, as the partitions' tree stages print it ("Register clock arrival").
-# The H-tree pads every tap so that the registers of all levels see the same latency.
-PARTITION_LATENCY = vrf_slice 319.8 181.4 vrf_ctrl 207.7 117.9
+# Register clock latency of the routed partitions from their clock pins, in ps at the slow and
+# the fast corner (make clock-report-vrf_ctrl-slow and -fast on control's final database). The
+# top logic's trees are built to it below their taps, so that the registers of every level see
+# the same latency.
+PARTITION_LATENCY = 366.4 213.9
 
 # The H-tree and its taps come from clock_tree.tcl, which also hands the builder its nets.
-# The tree is balanced and repaired by post_cts.tcl after the constraints are read again.
+# post_cts.tcl builds the top logic's trees to the partitions' latency, joins the axi_aclk
+# port to the divided clock's tree and repairs timing after the constraints are read again.
 top_tree_settings = SKIP_CTS_REPAIR_TIMING=1 \
 	PRE_CTS_TCL=$(CURDIR)/flow/nidd_vrf/clock_tree.tcl \
 	POST_CTS_TCL=$(CURDIR)/flow/nidd_vrf/post_cts.tcl \
@@ -35,7 +37,7 @@ cts-nidd_vrf: place-nidd_vrf
 	$(file >build/nidd_vrf/cts.settings,$(top_tree_settings))
 	$(call staged,build/nidd_vrf/cts.odb,build/nidd_vrf/placed.odb.hash $(top_tree_scripts) build/nidd_vrf/cts.settings \
 	  $(call sdc_input,nidd_vrf) $(top_views),\
-	  LEVEL_SDC=$(call sdc_input,nidd_vrf) $(call orfs,nidd_vrf) $(top_tree_settings) do-cts && \
+	  LEVEL_SDC=$(call sdc_input,nidd_vrf) $(call orfs,nidd_vrf) NUM_CORES=$(ROUTE_CORES_nidd_vrf) $(top_tree_settings) do-cts && \
 	  cp $(call results,nidd_vrf)/4_cts.odb build/nidd_vrf/cts.odb && \
 	  cp $(call results,nidd_vrf)/4_cts.sdc build/nidd_vrf/cts.sdc)
 
@@ -43,14 +45,14 @@ route-nidd_vrf: cts-nidd_vrf
 	$(file >build/nidd_vrf/route.settings,$(top_route_settings))
 	$(call staged,build/nidd_vrf/routed.odb,build/nidd_vrf/cts.odb.hash build/nidd_vrf/route.settings \
 	  flow/nidd_vrf/pre_route.tcl,\
-	  $(call orfs,nidd_vrf) $(top_route_settings) do-route && \
+	  $(call orfs,nidd_vrf) NUM_CORES=$(ROUTE_CORES_nidd_vrf) $(top_route_settings) do-route && \
 	  cp $(call results,nidd_vrf)/5_route.odb build/nidd_vrf/routed.odb && \
 	  cp $(call results,nidd_vrf)/5_route.sdc build/nidd_vrf/routed.sdc)
 
 final-nidd_vrf: route-nidd_vrf $(addprefix final-,$(PARTITIONS))
 	$(call staged,build/nidd_vrf/final.odb,build/nidd_vrf/routed.odb.hash build/nidd_vrf/route.settings flow/nidd_vrf/rename_nets.tcl \
 	  $(foreach level,$(PARTITIONS),build/$(level)/final.odb.hash),\
-	  $(call orfs,nidd_vrf) $(top_route_settings) ADDITIONAL_GDS='$(partition_gds)' do-finish do-gds && \
+	  $(call orfs,nidd_vrf) NUM_CORES=$(ROUTE_CORES_nidd_vrf) $(top_route_settings) ADDITIONAL_GDS='$(partition_gds)' do-finish do-gds && \
 	  for file in 6_final.odb 6_final.gds 6_final.v 6_final.sdc 6_final.spef; do \
 	    cp $(call results,nidd_vrf)/$$file build/nidd_vrf/$${file#6_}; \
 	  done && \
