@@ -79,9 +79,9 @@ $(addprefix pictures-,$(PARTITIONS)): pictures-%: place-%
 
 # Routed levels, with their wiring.
 .PHONY: $(addprefix routed-pictures-,$(LEVELS))
-$(addprefix routed-pictures-,$(LEVELS)): routed-pictures-%: final-%
-	$(call staged,build/$*/pictures/routed.png,build/$*/final.odb.hash flow/common/pictures.tcl,\
-	  ODB=build/$*/final.odb PICTURE=build/$*/pictures/routed.png WIRES=1 \
+$(addprefix routed-pictures-,$(LEVELS)): routed-pictures-%: eco-%
+	$(call staged,build/$*/pictures/routed.png,build/$*/eco/final.odb.hash flow/common/pictures.tcl,\
+	  ODB=build/$*/eco/final.odb PICTURE=build/$*/pictures/routed.png WIRES=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/pictures.tcl > build/$*/pictures/routed.log 2>&1)
 
 # RUN RECORD PICTURES
@@ -143,8 +143,8 @@ $(addprefix scan-,$(PARTITIONS)): scan-%: place-%
 
 # The same on the routed levels, the top with its partitions' routed netlists.
 .PHONY: $(addprefix scan-final-,$(LEVELS))
-$(addprefix scan-final-,$(LEVELS)): scan-final-%: final-%
-	ODB=build/$*/final.odb scripts/scan_shift.sh $*
+$(addprefix scan-final-,$(LEVELS)): scan-final-%: eco-%
+	ODB=build/$*/eco/final.odb scripts/scan_shift.sh $*
 
 test-scan-shift: place-vrf_ctrl
 	status=0; scripts/scan_shift.sh vrf_ctrl tests/cases/scan_shift/bypassed_flop.tcl > /dev/null 2>&1 || status=$$?; \
@@ -171,10 +171,10 @@ early-nidd_vrf: synth-nidd_vrf
 # and the target fails at the end if any failed.
 .PHONY: $(addprefix signoff-,$(LEVELS)) signoff
 SIGNOFF_CORES ?= 4
-signoff-vrf_slice signoff-vrf_ctrl: signoff-%: final-%
+signoff-vrf_slice signoff-vrf_ctrl: signoff-%: eco-%
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --record
 
-signoff-nidd_vrf: final-nidd_vrf
+signoff-nidd_vrf: eco-nidd_vrf
 	cmp build/nidd_vrf/power_sources.toml signoff/nidd_vrf.power.toml || \
 	  { echo "the bump feed points changed: run make power-sources"; exit 1; }
 	signoff run signoff/nidd_vrf.toml -j $(SIGNOFF_CORES) --record
@@ -215,6 +215,7 @@ clean:
 include flow/nidd_vrf/rules.mk
 include flow/common/route.mk
 include flow/nidd_vrf/route.mk
+include flow/common/eco.mk
 include scripts/reports.mk
 include tb/coverage.mk
 include scripts/flat.mk

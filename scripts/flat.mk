@@ -43,7 +43,7 @@ ir-split:
 # TESTS
 # A missing parasitics file, a top netlist with one partition input cut, and func mode with
 # scan_en left free must each fail.
-flat_top_netlist = $(or $(TOP_NETLIST),$(firstword $(wildcard build/signoff/nidd_vrf/layout/final.v) build/nidd_vrf/final.v))
+flat_top_netlist = $(or $(TOP_NETLIST),$(firstword $(wildcard build/signoff/nidd_vrf/layout/final.v) build/nidd_vrf/eco/final.v))
 
 .PHONY: test-flat-timing
 test-flat-timing:

@@ -55,7 +55,7 @@ if {$mode ni {func shift}} {
 say "Flat timing, $mode mode, $corner corner"
 
 # INPUT FILES
-# Sign-off's whole runs are preferred; the flow's final files stand in until those exist.
+# Sign-off's whole runs are preferred; the repaired files of the ECO stage stand in until those exist.
 proc level_file {variable level signoff_file flow_file} {
   if {[info exists ::env($variable)]} {
     return $::env($variable)
@@ -66,15 +66,15 @@ proc level_file {variable level signoff_file flow_file} {
   return build/$level/$flow_file
 }
 
-set netlist(nidd_vrf) [level_file TOP_NETLIST nidd_vrf layout/final.v final.v]
-set netlist(vrf_slice) [level_file SLICE_NETLIST vrf_slice layout/final.v final.v]
-set netlist(vrf_ctrl) [level_file CTRL_NETLIST vrf_ctrl layout/final.v final.v]
+set netlist(nidd_vrf) [level_file TOP_NETLIST nidd_vrf layout/final.v eco/final.v]
+set netlist(vrf_slice) [level_file SLICE_NETLIST vrf_slice layout/final.v eco/final.v]
+set netlist(vrf_ctrl) [level_file CTRL_NETLIST vrf_ctrl layout/final.v eco/final.v]
 set tag [dict get {slow SS fast FF} $corner]
 set with_parasitics [expr {!([info exists ::env(SPEF)] && $::env(SPEF) eq "none")}]
 if {$with_parasitics} {
-  set spef(nidd_vrf) [level_file TOP_SPEF nidd_vrf parasitics/$tag.spef final.spef]
-  set spef(vrf_slice) [level_file SLICE_SPEF vrf_slice parasitics/$tag.spef final.spef]
-  set spef(vrf_ctrl) [level_file CTRL_SPEF vrf_ctrl parasitics/$tag.spef final.spef]
+  set spef(nidd_vrf) [level_file TOP_SPEF nidd_vrf parasitics/$tag.spef eco/final.spef]
+  set spef(vrf_slice) [level_file SLICE_SPEF vrf_slice parasitics/$tag.spef eco/final.spef]
+  set spef(vrf_ctrl) [level_file CTRL_SPEF vrf_ctrl parasitics/$tag.spef eco/final.spef]
 }
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "flow/constraints/nidd_vrf.sdc"}]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM

@@ -2,7 +2,7 @@
 # Uses staged, write_abstract, flat_runs and flat_sta from the Makefile, abstract.mk and flat.mk.
 # SIGNED names the stage whose databases are signed off, and its folder under build/LEVEL.
 # Left empty, it is the flow's final stage, whose files lie in build/LEVEL itself.
-SIGNED ?=
+SIGNED ?= eco
 SIGNOFF_RUNS ?= build/signoff
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= $(HANDOFF_DIR)_work

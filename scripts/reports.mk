@@ -18,8 +18,8 @@ macro_lib = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 # $(1) level, $(2) corner
 report_libs = $(call kit_libs,$(1),$(call kit_corner,$(2))) $(macro_lib) \
   $(if $(filter nidd_vrf,$(1)),$(foreach level,$(PARTITIONS),build/$(level)/abstract/$(level)_$(2).lib))
-report_odb = $(if $(ODB),$(ODB),build/$(1)/final.odb)
-report_spef = $(if $(spef_given),$(SPEF),build/$(1)/final.spef)
+report_odb = $(if $(ODB),$(ODB),build/$(1)/eco/final.odb)
+report_spef = $(if $(spef_given),$(SPEF),build/$(1)/eco/final.spef)
 report_chains = $(if $(chains_given),$(CHAINS),build/$(1)/scan_chains.txt)
 
 # $(1) level, $(2) corner
@@ -64,7 +64,7 @@ define test_report
 endef
 
 .PHONY: test-clock-report test-layout-report
-test-clock-report: $(if $(ODB),,final-vrf_slice final-nidd_vrf)
+test-clock-report: $(if $(ODB),,eco-vrf_slice eco-nidd_vrf)
 	$(call test_report,$(call clock_report,vrf_slice,fast),tests/cases/clock_report/*.tcl,clock_report)
 	$(call test_report,$(call clock_report,nidd_vrf,slow),tests/cases/clock_report_top/*.tcl,clock_report)
 

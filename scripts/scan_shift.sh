@@ -57,8 +57,8 @@ while [ -n "$pending" ]; do
   if [ -f views/$partition.sv ]; then
     sources="$sources views/$partition.sv"
     continue
-  elif [ -f $blocks/$partition/final.odb ]; then
-    netlist $blocks/$partition/final.odb $work/$partition.v
+  elif [ -f $blocks/$partition/eco/final.odb ]; then
+    netlist $blocks/$partition/eco/final.odb $work/$partition.v
   elif [ -f $blocks/$partition/placed.odb ]; then
     netlist $blocks/$partition/placed.odb $work/$partition.v
   else

@@ -28,13 +28,13 @@ model = ["views/fakeregfile_128x64.sv"]
 [[macro]]
 name = "vrf_slice"
 lef = "$blocks/vrf_slice/abstract/vrf_slice.lef"
-gds = "build/vrf_slice/final.gds"
+gds = "build/vrf_slice/eco/final.gds"
 lib = { slow = "$blocks/vrf_slice/abstract/vrf_slice_slow.lib", typical = "$blocks/vrf_slice/abstract/vrf_slice_typical.lib", fast = "$blocks/vrf_slice/abstract/vrf_slice_fast.lib" }
 
 [[macro]]
 name = "vrf_ctrl"
 lef = "$blocks/vrf_ctrl/abstract/vrf_ctrl.lef"
-gds = "build/vrf_ctrl/final.gds"
+gds = "build/vrf_ctrl/eco/final.gds"
 lib = { slow = "$blocks/vrf_ctrl/abstract/vrf_ctrl_slow.lib", typical = "$blocks/vrf_ctrl/abstract/vrf_ctrl_typical.lib", fast = "$blocks/vrf_ctrl/abstract/vrf_ctrl_fast.lib" }
 
 [[inserted]]
@@ -66,5 +66,5 @@ reason = "outside reset pins, asserted asynchronously into the preset of each do
 
 [files]
 synth = "build/nidd_vrf/synth.v"
-odb = "build/nidd_vrf/final.odb"
-gds = "build/nidd_vrf/final.gds"
+odb = "build/nidd_vrf/eco/final.odb"
+gds = "build/nidd_vrf/eco/final.gds"

@@ -58,8 +58,8 @@ reason = "scan flops and chains are inserted and stitched after placement, and t
 
 [files]
 synth = "build/vrf_ctrl/synth.v"
-odb = "build/vrf_ctrl/final.odb"
-gds = "build/vrf_ctrl/final.gds"
+odb = "build/vrf_ctrl/eco/final.odb"
+gds = "build/vrf_ctrl/eco/final.gds"
 
 # The bench builds the whole block, slices included, to test control where it stands.
 [[macro]]

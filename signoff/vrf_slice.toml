@@ -57,5 +57,5 @@ reason = "scan flops and chains are inserted and stitched after placement, and t
 
 [files]
 synth = "build/vrf_slice/synth.v"
-odb = "build/vrf_slice/final.odb"
-gds = "build/vrf_slice/final.gds"
+odb = "build/vrf_slice/eco/final.odb"
+gds = "build/vrf_slice/eco/final.gds"

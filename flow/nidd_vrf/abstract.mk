@@ -26,9 +26,9 @@ define write_abstract
 endef
 
 .PHONY: $(addprefix abstract-,$(PARTITIONS)) $(addprefix early-abstract-,$(PARTITIONS))
-$(addprefix abstract-,$(PARTITIONS)): abstract-%: final-%
-	$(call staged,build/$*/abstract/$*.lef,build/$*/final.odb.hash flow/nidd_vrf/abstract.mk,\
-	  $(call write_abstract,$*,6_final,build/$*/final.odb,build/$*/final.sdc,build/$*/final.spef,build/$*/abstract))
+$(addprefix abstract-,$(PARTITIONS)): abstract-%: eco-%
+	$(call staged,build/$*/abstract/$*.lef,build/$*/eco/final.odb.hash flow/nidd_vrf/abstract.mk,\
+	  $(call write_abstract,$*,6_final,build/$*/eco/final.odb,build/$*/eco/final.sdc,build/$*/eco/final.spef,build/$*/abstract))
 
 $(addprefix early-abstract-,$(PARTITIONS)): early-abstract-%: place-%
 	$(call staged,$(EARLY_VIEWS)/$*/abstract/$*.lef,build/$*/placed.odb.hash flow/nidd_vrf/abstract.mk,\

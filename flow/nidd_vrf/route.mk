@@ -30,7 +30,7 @@ top_route_settings = HOLD_SLACK_MARGIN=5 SKIP_INCREMENTAL_REPAIR=1 \
 
 # The partitions' layouts are merged into the top's GDS. The register-file macros inside
 # them have no layout and stay allowed empty (GDS_ALLOW_EMPTY in the platform settings).
-partition_gds = $(foreach level,$(PARTITIONS),$(CURDIR)/build/$(level)/final.gds)
+partition_gds = $(foreach level,$(PARTITIONS),$(CURDIR)/build/$(level)/eco/final.gds)
 
 .PHONY: cts-nidd_vrf route-nidd_vrf final-nidd_vrf
 cts-nidd_vrf: place-nidd_vrf
@@ -49,9 +49,9 @@ route-nidd_vrf: cts-nidd_vrf
 	  cp $(call results,nidd_vrf)/5_route.odb build/nidd_vrf/routed.odb && \
 	  cp $(call results,nidd_vrf)/5_route.sdc build/nidd_vrf/routed.sdc)
 
-final-nidd_vrf: route-nidd_vrf $(addprefix final-,$(PARTITIONS))
+final-nidd_vrf: route-nidd_vrf $(addprefix eco-,$(PARTITIONS))
 	$(call staged,build/nidd_vrf/final.odb,build/nidd_vrf/routed.odb.hash build/nidd_vrf/route.settings flow/nidd_vrf/rename_nets.tcl \
-	  $(foreach level,$(PARTITIONS),build/$(level)/final.odb.hash),\
+	  $(foreach level,$(PARTITIONS),build/$(level)/eco/final.odb.hash),\
 	  $(call orfs,nidd_vrf) NUM_CORES=$(ROUTE_CORES_nidd_vrf) $(top_route_settings) ADDITIONAL_GDS='$(partition_gds)' do-finish do-gds && \
 	  for file in 6_final.odb 6_final.gds 6_final.v 6_final.sdc 6_final.spef; do \
 	    cp $(call results,nidd_vrf)/$$file build/nidd_vrf/$${file#6_}; \
