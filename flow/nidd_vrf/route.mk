@@ -5,10 +5,10 @@
 top_tree_scripts = $(addprefix flow/nidd_vrf/,clock_tree.tcl post_cts.tcl)
 
 # Register clock latency of the routed partitions from their clock pins, in ps at the slow and
-# the fast corner (make clock-report-vrf_ctrl-slow and -fast on control's final database). The
-# top logic's trees are built to it below their taps, so that the registers of every level see
-# the same latency.
-PARTITION_LATENCY = 366.4 213.9
+# the fast corner: the mean of the slice's 357.0 and 205.8 and control's 366.4 and 213.9 ps
+# (make clock-report-LEVEL-CORNER on their final databases). The top logic's trees are built
+# to it below their taps, so that the registers of every level see the same latency.
+PARTITION_LATENCY = 361.7 209.9
 
 # The H-tree and its taps come from clock_tree.tcl, which also hands the builder its nets.
 # post_cts.tcl builds the top logic's trees to the partitions' latency, joins the axi_aclk
