@@ -228,27 +228,60 @@ foreach name [dict keys $touched_nets] {
 }
 puts "ECO changed [dict size $touched_nets] nets and [llength $changed] cells"
 
+# NEIGHBOURS
+# A new or moved cell can take the access point of a neighbour's pin, and the router then
+# stops with DRT-1231 on a net that was not touched (control's decode registers). The nets of
+# every cell within a few sites of a changed cell are routed again too.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    dict lappend row_cells [[$inst getBBox] yMin] $inst
+  }
+}
+
+proc reroute_neighbours {sites} {
+  global block changed row_cells site_width
+  set reach [expr {$sites * $site_width}]
+  set nets [dict create]
+  foreach inst $changed {
+    set box [$inst getBBox]
+    foreach other [dict get $row_cells [$box yMin]] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $nets {
+    reroute $net
+  }
+  puts "Nets of cells within $sites sites of a changed cell routed again: [dict size $nets]"
+}
+reroute_neighbours 2
+
 # GLOBAL ROUTING
 # Only nets without guides are routed, and the top's own layer settings apply.
 source_step_tcl PRE GLOBAL_ROUTE
 global_route -congestion_report_file $reports/eco_congestion.rpt {*}[env_var_or_empty GLOBAL_ROUTE_ARGS]
 
 # DETAILED ROUTING
-# The router can stop with DRT-1231 on a pin whose access point a new neighbour took, on a
-# net that was not touched. The nets of that cell lose their wires too, and the route runs
-# again, at most three times.
+# Should the router still stop with DRT-1231, the error names no cell, so the nets of cells
+# within a wider reach of the changed cells lose their wires and the route runs again, at
+# most three times.
 set route_arguments [list -output_drc $reports/eco_route_drc.rpt -output_maze $results/eco_maze.log \
   -verbose 1]
 for {set attempt 1} {[catch {detailed_route {*}$route_arguments} message]} {incr attempt} {
-  if {$attempt == 3 || ![regexp {Pin (\S+)/\S+ does not have access point} $message -> inst_name]} {
+  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
     error $message
   }
-  puts "Routing again without the wires of $inst_name"
-  foreach iterm [[$block findInst $inst_name] getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
-      reroute [$iterm getNet]
-    }
-  }
+  reroute_neighbours [expr {8 * $attempt}]
   global_route {*}[env_var_or_empty GLOBAL_ROUTE_ARGS]
 }
 

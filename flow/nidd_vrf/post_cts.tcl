@@ -264,6 +264,10 @@ set_false_path -hold -from [get_clocks axi_aclk] -to [get_clocks axi_clk]
 set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks axi_aclk]
 
 # TIMING REPAIR
+# The channel repeaters were kept through placement's repairs, which removed some of them.
+# Timing repair may now size them, since a BUFx4 took 179 ps over a slice to an output's port
+# buffer.
+unset_dont_touch [get_cells -quiet channel_repeater_*]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
