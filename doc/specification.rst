@@ -240,18 +240,43 @@ clock tree.
 Clock tree
 ~~~~~~~~~~
 
-The top's H-tree runs on M7 (trunk) and M6 (branches), from the ``clk`` pin to a centre in the
-channel at about (165, 128) um, then in two levels to the four slice taps, with matched branches
-to the control tap and one top-logic tap. Tap arrivals lie within 25 ps. The insertion budget at
-the slow corner is 250 ps for the H-tree and 300 ps for a partition or top-logic tree, 600 ps in
-all (700 ps on ``axi_clk``). Each partition's tree is built to one latency target, so that
-arrivals across partitions differ by under 40 ps and the skew stays under 100 ps flat.
+The top's H-tree runs on M7 (trunk) and M6 (branches). A root buffer below the ``clk`` pin
+drives the trunk down to a centre buffer in the channel between the slices and control. The
+centre drives one node for each pair of slices, midway between their clock pins, and each node
+drives a tap buffer at each of its two slices' clock pins.
+
+Control, the two bands of top-logic registers (channel and north strip) and the clock divider
+are taps of the same tree. Each has a node and a tap buffer of the same cells as a slice's, with
+a dummy load where a second tap would be. Their sinks lie near the centre, so each of their
+paths is folded along the channel to the length of a slice's branch and tap net. Every tap is
+therefore four buffers below the ``clk`` pin, with the same wire and load at every level, and
+tap arrivals lie within 25 ps at every corner by construction, with no padding at the taps.
+
+Each partition's tree is built to one register latency from its clock pin, the insertion target
+(``PARTITION_LATENCY``, one figure at SS and one at FF). The top-logic trees below the band and
+divider taps are built to the same target by delay buffers at their roots, so that the registers
+of every level see the same latency. The H-tree takes about 180 ps at the slow corner and a partition's
+tree about 360 ps (357.0 ps in the slice, 366.4 ps in control, routed), so the registers' mean
+arrival is about 540 ps, under the insertion limit of 600 ps (700 ps on ``axi_clk``). Each
+partition pads its own root to the common target after its timing repair. Arrivals across
+levels differ by under 40 ps and the skew stays under 100 ps flat.
 
 The macros need 50 ps of hold on their write pins (55 ps with the derate of the typical-only view,
 plus 10 ps of uncertainty). Each macro's ``wclk`` is therefore taken early, by at least 50 ps at
 the fast corner and about 90 ps at the slow corner, which the short local write path affords.
 ``rclk`` stays on the register tree, because the read address comes from control, 250 um away,
 and the grant path needs every picosecond.
+
+Clock forwarding
+~~~~~~~~~~~~~~~~
+
+``axi_aclk`` leaves from the divided clock's tree at the depth of the AXI registers. Its port
+buffer hangs on the same net as the leaf buffer nearest the port and is of the same cell, so
+the forwarded clock and the AXI registers' clock take matched paths from the gate. The AXI port
+delays, which count from ``axi_aclk`` at its pin, then see the registers' own clock, and the
+pin's arrival stays within a few ps of the registers' mean at every corner. The AXI ports are
+timed with one corner loaded, because a session with several corners mixes their latencies
+on a generated clock.
 
 Resets
 ------
