@@ -82,7 +82,7 @@ We round up to 5 ps, which takes time from the partition and never gives it. Min
 delays are 0 ps on every port but one pair. The macros' read address and enable need
 about 50 ps of hold at the fast corner, which the slice cannot add in front of the
 macro pin within its 200 ps share. Control therefore holds ``read_enable`` and
-``read_row`` for at least 40 ps after its clock (an output minimum of -40 ps), and the
+``read_row`` for at least 40 ps after its clock in both modes (an output minimum of -40 ps), and the
 slice counts on that as a minimum input delay of 40 ps. Hold across a boundary also
 depends on the arrival difference between the levels, so it is judged in flat timing.
 

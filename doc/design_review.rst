@@ -157,3 +157,124 @@ Second review
      - Four queue entries in every slice and in the metadata station, counted in the slice's
        area and scan chains.
      - ``stream`` asserts one dispatch per cycle with ``dsp_ready`` high.
+
+Review of the first layout
+--------------------------
+
+The first layout of every level (run record *First layout of every level*) was read against
+the targets, and each miss was traced to its cause. The rows below give the failing case as that
+layout showed it, the fix, and the run that covers it. Figures of the rebuild are in the run
+record *Closure rebuild*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The die was 349.92 x 151.20 um, 2.31:1, because the slice was 84.672 x 127.44 um.
+     - medium
+     - The slice is 77.76 x 138.24 um at the same area and 48%, with both macro rows at the
+       north pins and the slots and dispatch queue below them. The die is 322.272 x 164.16 um,
+       1.96:1, 52,904 um2.
+     - Run record *Die outline for the reshaped slices*, ``make check-floorplan`` (outline, rows, strap crossings) and
+       sign-off's ``die_area_um2`` goal.
+   * - L2
+     - 2,088 ``dsp_`` and ``wb_`` ports met slice pins with no port buffer, and the partitions'
+       ``scan_out`` ports were unbuffered because the chains are stitched after the ports.
+     - medium
+     - The south strip holds 12 rows of port buffers, each at the free site nearest its pin.
+       The stitching adds a buffer at every ``scan_out`` port that has none.
+     - Sign-off's ``electrical`` check at every level.
+   * - L3
+     - Slew reached 1,007 ps at SS on 81 top pins, where port buffers stood up to 269 um from
+       their ports and the port itself drove the long net.
+     - high
+     - Port buffers stand at their ports, repair_design buffers the nets behind them with a 20%
+       slew margin, and fixed repeaters in the channel take the jump over a slice.
+     - Sign-off's ``electrical`` check at the top, at every corner.
+   * - L4
+     - The top's static drop was 22.3% on VDD and 27.1% on VSS against its 2% share. The M6
+       straps crossed the partitions' 0.12 um M5 pins 2 to 3.4 um from their feed point, and the
+       rows next to the partitions had no M5 strap of one rail.
+     - high
+     - The grid is derived from the current per feed point (specification, Power). Eight M6
+       straps alternate around each partition's supply middle, every row band has its own
+       pair, and a bump row runs along the slices' supply middle.
+     - Sign-off's ``ir`` check at every level and ``make ir-split``.
+   * - L5
+     - H-tree taps arrived at 171.6 to 185.0 ps at the slices and 282.7 ps at control, because
+       the top padded control's tap to make up its shorter tree.
+     - high
+     - Both partitions pad their own root to one register latency after their repair, and
+       every tap of the H-tree is four buffers below ``clk`` with matched wire and load.
+     - ``make clock-report-nidd_vrf-CORNER`` (tap nets), with a failing case of a slowed tap.
+   * - L6
+     - Clock-pin slew at TT was 95.7 ps on the slice's store branch and 71.2 ps on a control
+       register, and the store branch arrived about 80 ps late.
+     - medium
+     - Far registers of a slow leaf move to a buffer beside them, clock gates are ICGx4, and
+       the ECO stage adds repeaters on clock nets still over 55 ps at SS.
+     - Sign-off's ``clocks`` check, ``make clock-report-LEVEL-CORNER``.
+   * - L7
+     - Flat setup was -216.1 ps at SS on ``axi_rdata``, because ``axi_aclk`` left well ahead of
+       the AXI registers' clock.
+     - high
+     - The ``axi_aclk`` port buffer hangs on the divided tree's leaf net nearest the port, with
+       the leaf's own cell.
+     - ``make flat-timing`` at SS and FF.
+   * - L8
+     - The slice's operand outputs missed by 62.8 ps against a 730 ps output delay, while the
+       top's segment was a port buffer and a few um of wire.
+     - high
+     - The slice takes 310 ps of the dispatch budget (output delay 645 ps).
+     - Sign-off's ``slack`` check on the slice, and flat timing.
+   * - L9
+     - The slice's macro read address missed by 38.0 ps from ``read_row``, and control's read
+       outputs by 45.0 ps, while flat timing passed those paths by 82.9 ps or more.
+     - medium
+     - The grant cycle is split again from the measured top segment: control 285 ps, the top
+       230 ps, the slice 250 ps (control's output delay 675 ps, the slice's input delay 655 ps).
+     - Sign-off's ``slack`` check on both partitions, flat timing's budgeted paths.
+   * - L10
+     - Control missed by 70.4 ps on 776 endpoints from ``reset``, spread over 2,101 registers in
+       248 ps.
+     - high
+     - Control's ``reset`` input delay is 450 ps, which gives control 467 ps and the top 348 ps
+       from its reset register. The reset path is unchanged, so the minimum reset lengths stand.
+     - Sign-off's ``slack`` check on control.
+   * - L11
+     - Control's arbiter registers sat at the late end of its tree (251 ps against a mean of
+       229 ps).
+     - medium
+     - Far registers of a slow leaf move to a buffer beside them.
+     - ``make clock-report-vrf_ctrl-slow``.
+   * - L12
+     - In func mode the top timed ``scan_in`` and ``scan_out`` as 1 GHz data (-172.7 ps).
+     - medium
+     - The top's func mode does not time the scan ports, with its reason in the SDC.
+     - Flat timing shows that every path from ``scan_in`` ends on a scan input held by
+       ``scan_en`` = 0, and fails with ``scan_en`` left free.
+   * - L13
+     - Hold missed by 26.5 ps at the top on 479 write-back inputs and by 32.7 ps flat on
+       ``wb_data`` into ``store_data``.
+     - medium
+     - Port buffers (L2) and the store branch (L6), then hold buffers in the flow and in the ECO
+       stage.
+     - Sign-off's ``slack`` check at FF and flat timing at FF.
+   * - L14
+     - The top's structure check failed on the constant ``axi_bresp[0]`` and ``axi_rresp[0]``
+       and 33 unread AXI inputs.
+     - low
+     - Each is listed under ``[[allow]]`` with its reason.
+     - Sign-off's ``structure`` check at the top.
+   * - L15
+     - No scripted repair ran on the routed databases.
+     - medium
+     - The ECO stage (``make eco-LEVEL``) runs on every routed level before sign-off, which reads
+       its databases.
+     - Run record *Timing repair on the routed databases*.

@@ -29,6 +29,11 @@ modes = ["func"]
 input_ns = [0.040, 0.655]
 
 [[timing.port]]
+name = ["read_enable*", "read_row*"]
+modes = ["shift"]
+input_ns = [0.040, 4.0]
+
+[[timing.port]]
 name = ["operand0*", "operand1*", "operand2*"]
 modes = ["func"]
 output_ns = [0.0, 0.645]

@@ -167,9 +167,9 @@ repair_timing -hold -hold_margin 5 -verbose
 report_figures "repaired, before legalization"
 
 # LEGALIZATION
-# Unchanged cells are locked, so that only new and resized cells move. These keep one site
+# Unchanged cells are locked, so that only new and resized cells move. These keep two sites
 # from their neighbours: a hold buffer that abutted a scan register took the access point
-# of its SI pin, and the router stopped with DRT-1231.
+# of its SI pin, and with one site control's router still stopped with DRT-1231.
 set held {}
 set changed {}
 foreach inst [$block getInsts] {
@@ -182,7 +182,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach inst $changed {
-  dpl::set_padding_inst $inst 1 1
+  dpl::set_padding_inst $inst 2 2
 }
 detailed_placement
 foreach inst $changed {
@@ -282,7 +282,11 @@ for {set attempt 1} {[catch {detailed_route {*}$route_arguments} message]} {incr
     error $message
   }
   reroute_neighbours [expr {8 * $attempt}]
-  global_route {*}[env_var_or_empty GLOBAL_ROUTE_ARGS]
+  set retry_arguments [env_var_or_empty GLOBAL_ROUTE_ARGS]
+  if {"-allow_congestion" ni $retry_arguments} {
+    lappend retry_arguments -allow_congestion
+  }
+  global_route {*}$retry_arguments
 }
 
 # ANTENNAS

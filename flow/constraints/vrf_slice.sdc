@@ -53,10 +53,10 @@ set outside [at_mean_arrival clk]
 
 # BANK READS FROM CONTROL
 # Read enables and rows go straight to the macros' read pins, so the receiving share is
-# 250 ps to a macro pin. Control holds them for at least 40 ps after its clock, which
-# leaves the macro's hold to buffers that fit inside the setup share.
+# 250 ps to a macro pin. Control holds them for at least 40 ps after its clock in every mode,
+# which leaves the macro's hold to buffers that fit inside the setup share.
 set macro_delay [expr {$mode eq "shift" ? 0.4 * $period : 655}]
-set macro_hold [expr {$mode eq "shift" ? 0 : 40}]
+set macro_hold 40
 set bank_inputs [get_ports {read_enable* read_row*}]
 set_input_delay {*}$outside -max $macro_delay $bank_inputs
 set_input_delay {*}$outside -min $macro_hold $bank_inputs
