@@ -23,10 +23,10 @@ export CORE_AREA = 1.08 1.08 76.68 137.16
 # FLOORPLAN TARGETS
 export TARGET_UTILIZATION = 48
 export MACRO_ORIENTATIONS = u_bank0_*:R0 u_bank1_*:MY u_bank2_*:R0 u_bank3_*:MY
-# The dispatch and write handshakes come from the south ports through the top, so their
-# pins sit on the south edge beside the operands and the write data.
-export PIN_SIDES = clk:north reset:north read_*:north select_*:north write_bank*:north \
-  write_row*:north dispatch_take:south write_accept:south operand*:south write_data*:south \
+# The dispatch and write handshakes, bank and row come from the south ports through the top,
+# so their pins sit on the south edge beside the operands and the write data.
+export PIN_SIDES = clk:north reset:north read_*:north select_*:north write_bank*:south \
+  write_row*:south dispatch_take:south write_accept:south operand*:south write_data*:south \
   write_lane_mask*:south scan_*:east test_mode:east
 
 # SCAN

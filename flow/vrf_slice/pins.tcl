@@ -20,13 +20,14 @@ place_edge_pins clk north [expr {$centre - 0.1}] [expr {$centre + 0.1}]
 set select_names [concat [bus_bits select_valid] [bus_bits select_collector] [bus_bits select_zero]]
 place_edge_pins $select_names north [expr {$bank_x(1) + $macro_width + 1}] [expr {$centre - 1}]
 
-set write_names [concat [bus_bits write_bank] [bus_bits write_row] [bus_bits reset]]
-place_edge_pins $write_names north [expr {$centre + 1}] [expr {$bank_x(2) - 1}]
+place_edge_pins [bus_bits reset] north [expr {$centre + 1}] [expr {$bank_x(2) - 1}]
 
 # SOUTH: OPERANDS, WRITE DATA AND HANDSHAKES
 # Bit i of the three operands and of the write data sit together, lane by lane, and each
 # lane's write mask bit sits in the middle of its lane. The dispatch and write handshakes
-# come from the top's south ports and sit in the middle of the edge.
+# and the write bank and row come from the top's south ports and sit in the middle of the
+# edge, beside the write register. On the north edge the write row crossed the slice twice,
+# once in the top's channel and once inside the slice.
 set operand0 [bus_bits operand0]
 set operand1 [bus_bits operand1]
 set operand2 [bus_bits operand2]
@@ -39,7 +40,7 @@ for {set bit 0} {$bit < [llength $write_data]} {incr bit} {
     lappend names [lindex $lane_mask [expr {$bit / $lane_bits}]]
   }
   if {$bit == [llength $write_data] / 2} {
-    lappend names dispatch_take write_accept
+    lappend names dispatch_take write_accept {*}[bus_bits write_bank] {*}[bus_bits write_row]
   }
   lappend names [lindex $operand0 $bit] [lindex $operand1 $bit] [lindex $operand2 $bit] \
     [lindex $write_data $bit]
