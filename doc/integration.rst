@@ -153,18 +153,23 @@ each macro.
    * - Level
      - Share of the 3%
      - Static drop, first layout
+     - Static drop, rebuilt layout
    * - ``vrf_slice``
      - 1%
      - 0.96%
+     - 0.84% (sign-off)
    * - ``vrf_ctrl``
      - 1%
      - 0.36%
+     - 0.29% (sign-off)
    * - top, from the bumps to its cells and the partitions' supply pins
      - 2%
-     - 27.1% (open)
+     - 27.1%
+     - 1.55% (own analysis of the placed trial, not yet sign-off)
 
 The first layout had the old outline and grid, and its top missed its share far, worst at the
-top's own cells in the north strip. The grid above is the one built to close it.
+top's own cells in the north strip. The grid above is the one built to close it, and the top's
+sign-off figure on it is still open.
 
 Clocks
 ------
@@ -189,26 +194,30 @@ register nearest the mean as the reference pin of every ``clk`` port delay.
      - Planned arrival (ps)
      - Tolerance (ps)
      - First layout (ps)
-     - Rebuilt layout (ps)
+     - Rebuilt layout, trial (ps)
    * - SS
      - 550
      - 25
      - 495.6
-     - to be filled from the rebuild
+     - 559.7 at the top's registers, 505.9 over every level
    * - TT
      - 375
      - 20
      - 347.8
-     - to be filled from the rebuild
+     - not measured
    * - FF
      - 280
      - 15
      - 262.9
-     - to be filled from the rebuild
+     - 310.3 at the top's registers, 294.2 over every level
 
 The first-layout figures are the sign-off command's mean arrival at the top's registers
-(``clock_arrival_clk_func_CORNER_ns``). The last column takes the same figure from the sign-off
-runs of the rebuilt layout, and the chip's clock tree is balanced to that column.
+(``clock_arrival_clk_func_CORNER_ns``). The rebuilt layout has so far been built only as a trial
+outside ``make``, and its figures come from flat timing of that trial
+(``scripts/flat_timing.tcl`` on the extracted netlists). In that trial the slices' registers see
+the clock 55 to 65 ps before control's and the top's, so the figures will move once the taps are
+balanced on routed parasitics. The chip's clock tree must be balanced to the arrival of the
+signed-off layout, which is not yet available.
 
 AXI clock
 ---------
@@ -224,8 +233,13 @@ needs no clock arrival figure for this interface.
 either domain alone, and stops low while both resets are asserted. In shift mode it equals
 ``clk``.
 
-Note that flat timing misses setup on ``axi_rdata`` against the forwarded ``axi_aclk`` by
-216 ps at SS in the first layout. This is listed in ``signoff/pending``.
+The ``axi_aclk`` port buffer hangs on the divided clock's leaf net nearest the port and is of
+the leaf's own cell, so the clock leaves with the AXI registers' clock. In the first layout it
+left about 216 ps ahead of them and flat timing missed setup on ``axi_rdata`` by 216.1 ps at SS.
+In the rebuilt trial the port's clock arrives 0.8 ps (SS) and 0.7 ps (FF) after the AXI
+registers' mean. On the rebuilt die's clock tree, timed with one corner loaded and placement
+parasitics, every AXI port passed setup and hold at SS and FF (output setup +579.8 ps and hold
++168.1 ps at SS). The routed trial's flat timing has not yet been read port by port.
 
 Resets
 ------

@@ -149,3 +149,83 @@ sign-off command's figures with the built trees and extracted parasitics, and th
      - 
      - 
      - *First layout of every level*
+   * - slice reshaped, placed, trial global route
+     - ``vrf_slice``
+     - global route (trial)
+     - -32.2
+     - -3,898
+     - -11.3
+     - 0
+     - 
+     - 5,313
+     - *Closure rebuild*
+   * - slice routed, before the ECO
+     - ``vrf_slice``
+     - GDS (ECO stage's figures)
+     - -42.7
+     - -6,563
+     - -20.9
+     - 0
+     - 0
+     - 3,266
+     - *Closure rebuild*
+   * - slice after the ECO
+     - ``vrf_slice``
+     - ECO, whole sign-off
+     - -28.5
+     - -1,512
+     - -20.7
+     - 0
+     - 0
+     - 3,312
+     - *Closure rebuild*
+   * - control routed, before the ECO
+     - ``vrf_ctrl``
+     - GDS, whole sign-off
+     - -23.7
+     - -296
+     - -15.8
+     - 0
+     - 0
+     - 1,877
+     - *Closure rebuild*
+   * - control ECO
+     - ``vrf_ctrl``
+     - ECO detailed route (DRT-1231)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - *Closure rebuild*
+   * - top placed on the slice's CTS views
+     - ``nidd_vrf``
+     - placement (trial)
+     - -32.1
+     - -216
+     - 
+     - 
+     - 
+     - 
+     - *Closure rebuild*
+   * - top routed on the rebuilt partitions
+     - ``nidd_vrf``
+     - GDS (trial, outside ``make``)
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - *Closure rebuild*
+   * - flat timing of the top trial, func
+     - all
+     - sta on final netlists and SPEF
+     - -234.2
+     - -7,697
+     - -44.5
+     - 
+     - 
+     - 
+     - *Closure rebuild*

@@ -26,15 +26,15 @@ vrf_ctrl,synth_cells,14315
 vrf_ctrl,timed_endpoints,8698
 vrf_ctrl,wire_length_um,77310.1
 vrf_slice,bench_dispatch_rate,0.851
-vrf_slice,cell_area_um2,3311.92
-vrf_slice,core_area_um2,10337.1
-vrf_slice,die_area_um2,10790.6
+vrf_slice,cell_area_um2,3311.89
+vrf_slice,core_area_um2,10287.6
+vrf_slice,die_area_um2,10749.5
 vrf_slice,excepted_endpoints,0
 vrf_slice,exceptions,4
-vrf_slice,hold_slack_ns,-0.038385
+vrf_slice,hold_slack_ns,-0.060703
 vrf_slice,period_ns,1
-vrf_slice,power_mw,70.1615
-vrf_slice,setup_slack_ns,-0.062843
+vrf_slice,power_mw,70.4078
+vrf_slice,setup_slack_ns,-0.02847
 vrf_slice,synth_cells,20968
 vrf_slice,timed_endpoints,16158
-vrf_slice,wire_length_um,190154
+vrf_slice,wire_length_um,190467
