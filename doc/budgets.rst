@@ -232,23 +232,32 @@ registers see clk at this arrival, within the tolerance below.
    :header-rows: 1
 
    * - corner
-     - planned arrival (ps)
+     - planned (ps)
+     - first layout (ps)
+     - rebuilt trial (ps)
      - tolerance (ps)
    * - SS
      - 550
+     - 495.6
+     - 559.7
      - 25
    * - TT
      - 375
+     - 347.8
+     - not measured
      - 20
    * - FF
      - 280
+     - 262.9
+     - 310.3
      - 15
 
-At SS the figure is the H-tree's 250 ps and the top-logic tree's 300 ps. TT and FF
-scale it by the kit's buffer delay, which is 0.68 and 0.51 of the SS value for a
-BUFx12f at a middle slew and load. Wire delay does not scale with the corner, so the
-tree will come out somewhat slower at TT and FF than these planned figures. The
-measured means of the first clock tree replace them.
+The planned SS figure was the H-tree's 250 ps and a 300 ps partition tree. The routed
+partitions' trees came out at 357.0 ps (slice) and 366.4 ps (control), and the H-tree at about
+180 ps. The first layout's figures are the sign-off command's mean at the top's registers, and
+the rebuilt trial's come from flat timing of the trial top. The trial's slices see the clock
+55 to 65 ps earlier than control and the top, so these figures will move once the taps are
+balanced on routed wires.
 
 Shift mode
 ----------

@@ -231,11 +231,10 @@ The AXI port delays count from ``axi_aclk`` at its pin. The two clocks are synch
 between the AXI slave and the register block are timed and need no synchronizer.
 
 The port delays of ``clk`` ports count from the mean clock arrival at the port registers. Chip
-integration must clock the intake's source and the SIMD at that arrival. The planned arrival is
-550 ps at the slow corner (250 ps for the H-tree and 300 ps for the partition or top-logic tree),
-with a tolerance of 25 ps. The planned arrivals at the typical and fast corners (375 ps and 280 ps)
-are scaled from it in *Nidd-VRF timing budgets* and are replaced by measured ones at the first
-clock tree.
+integration must clock the intake's source and the SIMD at that arrival, with a tolerance of
+25 ps. The arrivals measured on the rebuilt layout (flat timing of the top's trial build) are
+559.7 ps at the slow corner and 310.3 ps at the fast corner at the top's registers, and replace
+the planned 550 ps and 280 ps. The typical corner has not been measured yet.
 
 Clock tree
 ~~~~~~~~~~
