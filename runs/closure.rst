@@ -113,11 +113,14 @@ the router ended with no violation. Its own figures, both corners in one session
      - 3.19%
      - 3.94%
 
-Control's ECO failed three times. The router stopped with DRT-1231 (a pin without an access
+Control's ECO failed in every run. The router stopped with DRT-1231 (a pin without an access
 point) on ``u_decode.decode_segments[0]/D``, and after the neighbour step on
 ``u_segment_map.entries[4][44]/SE``, cells that the ECO had not changed. The error names no
 cell, so the retry can only widen the reroute. With new cells kept two sites apart the error
-came back on the same SE pin. The stage is committed, but control has no repaired database yet.
+came back on the same SE pin, and after a reroute of every net within 8 sites of a changed
+cell, on the decode register's D pin again. The router's arguments are those of the flow's own
+route, which found access to both pins. The stage is committed, but control has no repaired
+database yet, and the cause is not found.
 
 Top trial
 ---------
@@ -194,7 +197,9 @@ and control's final netlists and SPEF) found the next causes:
   on the south edge, the slice's ``write_row`` pin was on its north edge and its write register
   at its south pins, so the row crossed the slice twice: 175 ps through the top's channel
   repeater and 233 ps on the first of the slice's hold buffers. The pins have since moved to the
-  slice's south edge (commit 12c2f37), which needs a new slice layout.
+  slice's south edge (commit 12c2f37), which needs a new slice layout. A placement of the
+  slice with the moved pins (``do-place`` in a folder of its own, 4 threads) met setup at SS with
+  ideal clocks (WNS +12.8 ps, TNS 0, operand outputs +19.9 ps); it was not routed.
 - The slices' registers see the clock 55 to 65 ps before control's and the top's. Inside the
   partitions the latencies agree within 10 ps, so the drift is in the H-tree's routed taps: the
   slices' tap nets are short, while control's (60 um) and the divider's (73 um) are long, and the
