@@ -157,7 +157,19 @@ the committed scripts at 9344b6f, through placement, the H-tree, routing and GDS
      - about 216 ps early
      - +0.8 and +0.7 ps
 
-The tap figures are the tree stage's own, on placement parasitics, one corner a session.
+The tap figures are the tree stage's own, on placement parasitics, one corner a session. The
+clock report on the routed trial (``scripts/clock_report.tcl`` at SS with the trial's SPEF and
+the partitions' views) reads the taps apart by 37.4 ps, from the divider at 164.2 ps and the
+slices at 175.1 to 179.3 ps to control at 201.6 ps. Control's tap net is the longest (60 um,
+up to its clock pin on the north edge), and it came out 22 ps slower than the tree stage's
+estimate. The same report finds the top's latest register at 641.5 ps (limit 600 ps) and a
+clock-pin slew of 91.8 ps at SS on the dispatch station's queue.
+
+The tap check of that report used the tap nets by name, which the tree builder renames below
+the top logic's tap buffers, and read 234.8 ps on the trial. It now takes each partition's
+clock pin and the output of each top-logic tap buffer. A slice's tap slowed by four buffers
+(``tests/cases/clock_report_top/slow_tap.tcl``) moves the spread to 106.9 ps and the report
+names the new late tap.
 
 A first trial placement on the slice's views written from its tree stage missed setup by
 32.1 ps on the ``dsp_`` outputs from the top's dispatch station. The channel repeater above each

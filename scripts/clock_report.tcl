@@ -212,31 +212,42 @@ if {[llength $macro_lines]} {
 }
 
 # H-TREE TAPS
-# At the top, each tap net of the H-tree (clock_tap_NAME_net) feeds a partition's clock pin,
-# the root of a top-logic tree or the clock divider, and the taps' arrivals must lie close
-# together. A tap's arrival is the mean over the pins of its net.
+# At the top, the H-tree ends at each partition's clock pin and at the tap buffers of the top
+# logic and the clock divider (clock_tap_NAME), whose arrivals must lie close together. The
+# tree builder grows the top logic's trees below their tap buffers, so those taps arrive at the
+# buffer's output.
 set tap_limit 25
-set taps {}
-foreach net [$block getNets] {
-  if {![regexp {^clock_tap_(.+)_net$} [$net getName] -> tap_name]} {
+set tap_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {vrf_slice vrf_ctrl}} {
+    lappend tap_pins [list [$inst getName] [find_pin [$inst getName] clk]]
     continue
   }
-  set arrivals {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set pin [find_pin [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-    set times [expr {$pin eq "" ? {} : [clock_times $pin rise]}]
-    if {![dict exists $times clk]} {
-      fail "tap $tap_name unclocked"
-      continue
-    }
-    lappend arrivals [lindex [dict get $times clk] 1]
+  if {![regexp {^clock_tap_(.+)$} [$inst getName] -> tap_name] || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
   }
-  if {[llength $arrivals]} {
-    lappend taps [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $tap_name]
+  set output [[$inst findITerm Y] getNet]
+  set feeds_partition 0
+  if {$output ne "NULL"} {
+    foreach iterm [$output getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set feeds_partition 1
+      }
+    }
   }
+  if {!$feeds_partition} {
+    lappend tap_pins [list $tap_name [find_pin [$inst getName] Y]]
+  }
+}
+set taps {}
+foreach entry $tap_pins {
+  lassign $entry tap_name pin
+  set times [expr {$pin eq "" ? {} : [clock_times $pin rise]}]
+  if {![dict exists $times clk]} {
+    fail "tap $tap_name unclocked"
+    continue
+  }
+  lappend taps [list [lindex [dict get $times clk] 1] $tap_name]
 }
 set partitions 0
 foreach inst [$block getInsts] {
@@ -245,7 +256,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$partitions && ![llength $taps]} {
-  fail "no H-tree tap net found"
+  fail "no H-tree tap buffer found"
 }
 if {[llength $taps]} {
   set taps [lsort -real -index 0 $taps]
@@ -253,9 +264,10 @@ if {[llength $taps]} {
     puts [format "tap %-16s %8.1f ps" [lindex $tap 1] [lindex $tap 0]]
   }
   set spread [expr {[lindex $taps end 0] - [lindex $taps 0 0]}]
-  puts [format "tap spread %.1f ps (limit %d ps)" $spread $tap_limit]
+  set span "[lindex $taps 0 1] to [lindex $taps end 1]"
+  puts [format "tap spread %.1f ps from %s (limit %d ps)" $spread $span $tap_limit]
   if {$spread > $tap_limit} {
-    fail [format "tap spread %.1f ps" $spread]
+    fail [format "tap spread %.1f ps from %s" $spread $span]
   }
   puts ""
 }

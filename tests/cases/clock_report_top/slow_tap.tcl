@@ -1,12 +1,8 @@
-# One slice's tap net driven through a chain of four more buffers.
+# One slice's tap driven through a chain of four more buffers.
 set block [ord::get_db_block]
-set net [$block findNet clock_tap_u_slice_0_net]
 set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-foreach iterm [$net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set source $iterm
-  }
-}
+set source [[$block findInst clock_tap_u_slice_0] findITerm Y]
+set net [$source getNet]
 lassign [$source getAvgXY] found x y
 $source disconnect
 for {set index 0} {$index < 4} {incr index} {
