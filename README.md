@@ -38,9 +38,9 @@ that gave it and the commit it was run on. Sign-off figures come from
 | Setup at SS, sign-off | WNS 0 | slice -28.5 ps (operand outputs), control -23.7 ps (before its ECO); top -172.7 ps at the first layout | `runs/closure.rst`, `runs/first_layout.rst` | 9344b6f, d641d6e, 0df7d59 |
 | Hold at FF, sign-off | WNS 0 | slice -20.7 ps, control -15.8 ps (before its ECO); top -26.5 ps at the first layout | `runs/closure.rst`, `runs/first_layout.rst` | 9344b6f, d641d6e, 0df7d59 |
 | Flat timing with parasitics | met at SS and FF | trial: setup -234.2 ps at SS (write row across a slice twice, pins since moved), hold -44.5 ps at FF; grant and select paths +170.8 ps or more | `runs/closure.rst` | 9344b6f |
-| Insertion delay | 600 ps (`clk`), 700 ps (`axi_clk`) | trial, flat: latest `clk` register 596.8 ps, `axi_clk` 549.8 ps | `runs/closure.rst` | 9344b6f |
+| Insertion delay | 600 ps (`clk`), 700 ps (`axi_clk`) | trial: latest `clk` register 596.8 ps flat and 641.5 ps in the top's clock report, `axi_clk` 549.8 ps flat | `runs/closure.rst` | 9344b6f |
 | Skew | 100 ps, flat across levels | trial: 145.9 ps at SS, 78.3 ps at FF; slices 59.6 ps and control 43.0 ps alone | `runs/closure.rst` | 9344b6f, d641d6e |
-| Tap arrivals of the H-tree | within 25 ps | trial: 12.2 ps at SS and 8.5 ps at FF (tree stage, placement parasitics) | `runs/closure.rst` | 9344b6f |
+| Tap arrivals of the H-tree | within 25 ps | trial, routed: 37.4 ps at SS (control 22 ps late); 12.2 ps at SS and 8.5 ps at FF in the tree stage on placement parasitics | `runs/closure.rst` | 9344b6f |
 | `wclk` early at FF | at least 50 ps | 59.5 to 86.4 ps | `make clock-report-vrf_slice-fast` | d641d6e |
 | Hold buffers | under 10% of cell area | slice 3.94%, control 0.79% | `runs/closure.rst` | 4db1593, d641d6e |
 | Clock-pin slew at TT, sign-off | 60 ps | slice 46.3 ps, control 28.6 ps | `runs/closure.rst` | 9344b6f, d641d6e |
