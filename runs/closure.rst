@@ -117,8 +117,8 @@ Control's ECO failed in every run. The router stopped with DRT-1231 (a pin witho
 point) on ``u_decode.decode_segments[0]/D``, and after the neighbour step on
 ``u_segment_map.entries[4][44]/SE``, cells that the ECO had not changed. The error names no
 cell, so the retry can only widen the reroute. With new cells kept two sites apart the error
-came back on the same SE pin, and after a reroute of every net within 8 sites of a changed
-cell, on the decode register's D pin again. The router's arguments are those of the flow's own
+came back on the same SE pin, after a reroute of every net within 8 sites of a changed cell on
+the decode register's D pin again, and after 16 sites on ``u_collector_table.wave[3][1]/SI``. The router's arguments are those of the flow's own
 route, which found access to both pins. The stage is committed, but control has no repaired
 database yet, and the cause is not found.
 

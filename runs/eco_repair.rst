@@ -188,3 +188,20 @@ What was not checked
   with the padding.
 - ``power`` and ``ir`` were not run on the repaired database, and nor was the scan shift
   simulation.
+
+On the rebuilt partitions
+-------------------------
+
+The stage ran on both rebuilt partitions (run record *Closure rebuild*). On the slice, at
+8 threads and with the stage as of commit 4db1593, it resized or added 772 cells, routed 1,673
+nets again with no router violation left, and took setup from -42.7 to -30.7 ps and hold from
+-20.9 to -19.5 ps (two endpoints) in its own figures. Sign-off then read -28.5 ps of setup and
+-20.7 ps of hold at FF, with clock slew and electrical passing.
+
+On control the stage failed in every run. Its detailed route stopped with DRT-1231 on pins of
+registers that the ECO had not changed (``u_decode.decode_segments[0]/D``,
+``u_segment_map.entries[4][44]/SE``, ``u_collector_table.wave[3][1]/SI``). Rerouting the nets of
+every cell within 2, 8 and 16 sites of a changed cell and keeping new cells two sites apart did
+not cure it. The cause is not found, and control's sign-off figures are still those of its
+routed database before the ECO.
+
