@@ -103,16 +103,20 @@ depends on the arrival difference between the levels, so it is judged in flat ti
      - registers and clock-gate enables
    * - vrf_slice
      - ``operand0`` to ``operand2``
-     - output 645
+     - output 615
      - dispatch queue
    * - vrf_ctrl
      - intake head (``intake_valid`` to ``intake_segments``)
      - input 150
      - decode
    * - vrf_ctrl
-     - ``intake_stall``, ``dispatch_pop``, ``stat_clear``, ``decay_shift``, ``stat_index``
+     - ``intake_stall``, ``stat_clear``, ``decay_shift``, ``stat_index``
      - input 680
      - registers
+   * - vrf_ctrl
+     - ``dispatch_pop``
+     - input 600
+     - dispatch credits
    * - vrf_ctrl
      - ``reset``
      - input 450
@@ -122,9 +126,13 @@ depends on the arrival difference between the levels, so it is judged in flat ti
      - output 675
      - arbiter and tag registers
    * - vrf_ctrl
-     - ``intake_pop``, ``select_*``, ``stat_data``
+     - ``intake_pop``
+     - output 700
+     - the pop
+   * - vrf_ctrl
+     - ``select_*``, ``stat_data``
      - output 730
-     - registers, and the pop
+     - registers
    * - both
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 400
@@ -134,8 +142,17 @@ The intake head is the one exception to the table. The top's intake queue regist
 against control's north edge, so we give the top 60 ps of clock-to-output and wire
 (63 ps derated) and add the 85 ps of clock terms, which makes 148 ps, set to 150 ps.
 Control returns ``intake_pop`` to the queue in the same cycle, as the AND of
-``intake_valid`` and its own decode-ready state. That path has 1000 - 30 - 150 - 730 =
-90 ps from pin to pin inside control.
+``intake_valid`` and its own decode-ready state. That path had 1000 - 30 - 150 - 730 =
+90 ps from pin to pin inside control and missed by 6.7 ps there, while the top's queue
+passed by 88.8 ps on the routed trial (Closure record, Top trial). Its output delay is
+therefore 700 ps, which gives control 120 ps and takes 30 ps from the top's queue.
+
+``dispatch_pop`` also comes from a top register, the dispatch station's, which sits beside
+control's south edge. On the routed trial it reached control's pin 229.5 ps after that
+register's clock at SS (clock-to-output and one inverter), against the 556.5 ps that the
+register budget gives the launching level and the top's wires. Control's dispatch credits,
+on an early branch of its tree, missed by 23.7 ps at 680 ps, so the input delay is 600 ps,
+which gives control 80 ps more and leaves the launch and the top 476.5 ps.
 
 Paths through top ports
 -----------------------
@@ -153,8 +170,8 @@ the clock terms (85 ps). The figures below are derated.
      - top segment (ps)
    * - slice ``operand*`` to ``dsp_operand*``
      - 450 out
-     - 325.5
-     - 109.5
+     - 355
+     - 80
    * - ``dsp_ready`` to ``dispatch_take`` to the slice queues
      - 450 in
      - 262.5 + 30
@@ -177,8 +194,12 @@ slices in 92 ps. It needs ``wb_valid`` and the gate near the middle of the south
 
 The operand outputs took 241.5 ps at first and missed by 62.8 ps in the slice (the read
 pointer's fanout to the queue-head mux), while the top's segment is a port buffer in the row
-along the south edge and a few um of wire. The slice's share is therefore 310 ps before the
-derate, and the top keeps 109.5 ps.
+along the south edge and a few um of wire. The slice's share went to 310 ps before the
+derate (output delay 645 ps), and the slice still missed by 28.5 ps after its ECO. On the
+routed trial top (Closure record, Top trial) the top's segment measured 46.0 ps at SS, derated: a
+BUFx2 port buffer of 45.1 ps and 0.8 ps of wire. The slice's share is therefore 338 ps
+before the derate (output delay 615 ps, 355 ps derated), and the top keeps 80 ps, 34 ps over
+what it took.
 
 Control's ``reset`` comes from the top's reset register and spreads over about 2,100
 registers inside control. At the register budget control had 248 ps for that and missed by

@@ -231,7 +231,9 @@ record *Closure rebuild*.
      - The slice's operand outputs missed by 62.8 ps against a 730 ps output delay, while the
        top's segment was a port buffer and a few um of wire.
      - high
-     - The slice takes 310 ps of the dispatch budget (output delay 645 ps).
+     - The slice took 310 ps of the dispatch budget (output delay 645 ps) and still missed by
+       28.5 ps; the top's segment measured 46.0 ps on the routed trial, so the slice takes
+       338 ps (output delay 615 ps).
      - Sign-off's ``slack`` check on the slice, and flat timing.
    * - L9
      - The slice's macro read address missed by 38.0 ps from ``read_row``, and control's read

@@ -39,6 +39,16 @@ modes = ["func"]
 output_ns = [0.0, 0.675]
 
 [[timing.port]]
+name = ["intake_pop"]
+modes = ["func"]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = ["dispatch_pop"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
 name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.680]

@@ -36,7 +36,7 @@ input_ns = [0.040, 4.0]
 [[timing.port]]
 name = ["operand0*", "operand1*", "operand2*"]
 modes = ["func"]
-output_ns = [0.0, 0.645]
+output_ns = [0.0, 0.615]
 
 [[timing.port]]
 name = ["*"]

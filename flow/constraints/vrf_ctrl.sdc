@@ -51,8 +51,12 @@ set head_inputs [get_ports intake_* -filter "direction == input && name != intak
 set_input_delay {*}$outside -max $head_delay $head_inputs
 set_input_delay {*}$outside -min 0 $head_inputs
 
+# The pop takes 120 ps of the cycle from pin to pin, and the top's queue, which passed by
+# 88.8 ps on the routed trial with 90 ps here, keeps 30 ps less.
+set pop_delay [expr {$mode eq "shift" ? 0.4 * $period : 700}]
+set_output_delay {*}$outside -max $pop_delay [get_ports intake_pop]
+
 set output_delay [expr {$mode eq "shift" ? 0.4 * $period : 730}]
-set_output_delay {*}$outside -max $output_delay [get_ports intake_pop]
 set_output_delay {*}$outside -min 0 [get_ports intake_pop]
 
 # INTAKE STALL
@@ -80,7 +84,12 @@ set_output_delay {*}$outside -min -40 [get_ports {read_enable* read_row*}]
 set select_outputs [get_ports {select_*}]
 set_output_delay {*}$outside -max $output_delay $select_outputs
 set_output_delay {*}$outside -min 0 $select_outputs
-set_input_delay {*}$outside -max $register_delay [get_ports dispatch_pop]
+# dispatch_pop comes from the top's dispatch station register beside control's south edge,
+# 229.5 ps from its clock to control's pin at SS on the routed trial, against the 556.5 ps
+# that the register budget gives the launch and the top. Control takes 80 ps of that for
+# its dispatch credits, whose registers sit on an early branch of its tree.
+set pop_input_delay [expr {$mode eq "shift" ? 0.4 * $period : 600}]
+set_input_delay {*}$outside -max $pop_input_delay [get_ports dispatch_pop]
 set_input_delay {*}$outside -min 0 [get_ports dispatch_pop]
 
 # REGISTERS

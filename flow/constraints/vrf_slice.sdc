@@ -75,9 +75,10 @@ set select_inputs [get_ports {select_* dispatch_take}]
 set_input_delay {*}$outside -max $register_delay $select_inputs
 set_input_delay {*}$outside -min 0 $select_inputs
 
-# The operands leave through a port buffer a few um from the slice's south edge, so the
-# slice takes 310 ps of the dispatch port's budget for its read pointer and queue-head mux.
-set output_delay [expr {$mode eq "shift" ? 0.4 * $period : 645}]
+# The operands leave through a port buffer a few um from the slice's south edge, which took
+# 46 ps at SS on the routed trial top, so the slice takes 338 ps of the dispatch port's budget
+# for its read pointer and queue-head mux (Timing budgets, Paths through top ports).
+set output_delay [expr {$mode eq "shift" ? 0.4 * $period : 615}]
 set operands [get_ports {operand0* operand1* operand2*}]
 set_output_delay {*}$outside -max $output_delay $operands
 set_output_delay {*}$outside -min 0 $operands
