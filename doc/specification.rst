@@ -247,18 +247,24 @@ drives a tap buffer at each of its two slices' clock pins.
 Control, the two bands of top-logic registers (channel and north strip) and the clock divider
 are taps of the same tree. Each has a node and a tap buffer of the same cells as a slice's, with
 a dummy load where a second tap would be. Their sinks lie near the centre, so each of their
-paths is folded along the channel to the length of a slice's branch and tap net. Every tap is
-therefore four buffers below the ``clk`` pin, with the same wire and load at every level, and
-tap arrivals lie within 25 ps at every corner by construction, with no padding at the taps.
+paths is folded along the channel to the length of a slice's branch. The fold lies above the tap
+buffer, on the node's net on M6 and M7: each tap buffer stands at its sink (control's in the
+channel below its clock pin), and the node sits along the channel so that its distance from the
+centre plus its net's run to the tap buffer equals a slice's node distance plus half a slice
+pitch. A routed trial with the fold on the tap net instead left control's 60 um tap net 22 ps
+slower than a slice's. Every tap is therefore four buffers below the ``clk`` pin, with the same
+cells at every level and the length on the upper layers, with no padding at the taps.
 
-Each partition's tree is built to one register latency from its clock pin, the insertion target
-(``PARTITION_LATENCY``, one figure at SS and one at FF). The top-logic trees below the band and
-divider taps are built to the same target by delay buffers at their roots, so that the registers
-of every level see the same latency. The H-tree takes about 180 ps at the slow corner and a partition's
-tree about 360 ps (357.0 ps in the slice, 366.4 ps in control, routed), so the registers' mean
-arrival is about 540 ps, under the insertion limit of 600 ps (700 ps on ``axi_clk``). Each
-partition pads its own root to the common target after its timing repair. Arrivals across
-levels differ by under 40 ps and the skew stays under 100 ps flat.
+Each partition's tree is built to one register latency from its clock pin after its timing
+repair, by padding at its own root. The top-logic trees below the band and divider taps are built
+by delay buffers at their roots to a target (``PARTITION_LATENCY``, one figure at SS and one at
+FF) at which the top's registers meet the partitions' registers in flat timing. The partitions'
+own runs count a driving cell on their clock pin that the top's tap buffer does not have: the
+routed trial top, built to the partitions' own 361.7 and 209.9 ps, put its registers at a flat
+mean of 559.7 and 310.3 ps, against 496 and 288 ps at the slices' registers. The target is
+therefore 313 ps at SS and 201 ps at FF, 49 and 9 ps lower. The H-tree takes about 180 ps at the
+slow corner, so the registers' mean arrival is about 510 ps at SS, under the insertion limit of
+600 ps (700 ps on ``axi_clk``), and the skew is to stay under 100 ps flat.
 
 The macros need 50 ps of hold on their write pins (55 ps with the derate of the typical-only view,
 plus 10 ps of uncertainty). Each macro's ``wclk`` is therefore taken early, by at least 50 ps at

@@ -119,10 +119,6 @@ set trunk [add_clock_net clock_trunk_net $root [list [$centre findITerm A]]]
 
 set reach [expr {$east_x - $centre_x}]
 set half_pitch [expr {([lindex $slice_x 1] - [lindex $slice_x 0] + [lindex $slice_x 3] - [lindex $slice_x 2]) / 4}]
-set slice_drop 0.0
-foreach slice $slices {
-  set slice_drop [expr {$slice_drop + abs([lindex $slice 2] - $channel_y) / 4}]
-}
 
 # SLICE TAPS
 set nodes {}
@@ -142,37 +138,38 @@ foreach side {west east} x [list $west_x $east_x] pair {{0 1} {2 3}} {
 
 # OTHER TAPS
 # Control, the top logic bands and the divider each hang from a node of their own, with a
-# dummy load on the far side of it. Their sinks lie near the centre, so each path is folded
-# along the channel to the slices' length: the node and its tap buffer are placed so that
-# the node's distance from the centre plus the tap net's length equals the slices' branch
-# plus their tap net. Positions are searched in steps of 0.5 um.
-proc tap_place { sink_x sink_y centre_x channel_y reach half_pitch slice_drop } {
+# dummy load where a second tap would be. Their sinks lie near the centre, so each path is
+# folded along the channel to the slices' length. The length goes above the tap buffer, on
+# the node's net, which runs on M6 and M7: a routed trial that put it on the tap net instead
+# left control's 60 um tap net 22 ps slower than a slice's. Each tap buffer therefore stands
+# at its sink (control's, below its clock pin in the channel), and its node is placed along
+# the channel so that the node's distance from the centre plus the node net's run to the tap
+# buffer equals a slice's node distance plus half a slice pitch. Positions are searched in
+# steps of 0.5 um.
+proc node_place { tap_x tap_y centre_x channel_y length half_pitch } {
   set die [[ord::get_db_block] getDieArea]
   set low [expr {[microns [$die xMin]] + 1.0}]
   set high [expr {[microns [$die xMax]] - 1.0}]
   set best {}
   foreach side {-1 1} {
-    foreach turn {-1 1} {
-      for {set step 0} {$step <= 2 * $reach} {incr step} {
-        set distance [expr {$step / 2.0}]
-        set node_x [expr {$centre_x + $side * $distance}]
-        set tap_x [expr {$node_x + $turn * $half_pitch}]
-        set dummy_x [expr {$node_x - $turn * $half_pitch}]
-        if {min($node_x, $tap_x, $dummy_x) < $low || max($node_x, $tap_x, $dummy_x) > $high} {
-          continue
-        }
-        set tap_wire [expr {abs($tap_x - $sink_x) + abs($sink_y - $channel_y)}]
-        set error [expr {abs($distance + $tap_wire - $reach - $slice_drop)}]
-        set score [list [expr {round($error * 2)}] $tap_wire]
-        if {$best eq "" || [lindex $score 0] < [lindex $best 0 0] ||
-            ([lindex $score 0] == [lindex $best 0 0] && $tap_wire < [lindex $best 0 1])} {
-          set best [list $score $node_x $tap_x $dummy_x]
-        }
+    for {set step 0} {$step <= 4 * $length} {incr step} {
+      set distance [expr {$step / 2.0}]
+      set node_x [expr {$centre_x + $side * $distance}]
+      # The dummy stands half a pitch from the node, away from the tap buffer.
+      set away [expr {$tap_x >= $node_x ? -1 : 1}]
+      set dummy_x [expr {$node_x + $away * $half_pitch}]
+      if {min($node_x, $dummy_x) < $low || max($node_x, $dummy_x) > $high} {
+        continue
+      }
+      set run [expr {abs($tap_x - $node_x) + abs($tap_y - $channel_y)}]
+      set error [expr {abs($distance + $run - $length)}]
+      if {$best eq "" || $error < [lindex $best 0]} {
+        set best [list $error $node_x $dummy_x]
       }
     }
   }
   if {$best eq ""} {
-    error "No place on the channel for a tap to ($sink_x, $sink_y)"
+    error "No place on the channel for a node to ($tap_x, $tap_y)"
   }
   return [lrange $best 1 end]
 }
@@ -180,10 +177,15 @@ proc tap_place { sink_x sink_y centre_x channel_y reach half_pitch slice_drop } 
 set tap_nets {}
 foreach tap $other_taps {
   lassign $tap name sink_x sink_y loads
-  lassign [tap_place $sink_x $sink_y $centre_x $channel_y $reach $half_pitch $slice_drop] node_x tap_x dummy_x
+  if {$name eq "u_ctrl"} {
+    set tap_y $channel_y
+  } else {
+    set tap_y $sink_y
+  }
+  lassign [node_place $sink_x $tap_y $centre_x $channel_y [expr {$reach + $half_pitch}] $half_pitch] node_x dummy_x
   set node [add_buffer clock_node_$name BUFx16f_ASAP7_75t_R $node_x $channel_y]
   lappend nodes [$node findITerm A]
-  set buffer [add_buffer clock_tap_$name BUFx12_ASAP7_75t_R $tap_x $channel_y]
+  set buffer [add_buffer clock_tap_$name BUFx12_ASAP7_75t_R $sink_x $tap_y]
   set net [add_clock_net clock_tap_${name}_net $buffer $loads]
   if {$name in {channel north}} {
     lappend tap_nets $net
@@ -191,7 +193,7 @@ foreach tap $other_taps {
   set dummy [add_buffer clock_dummy_$name BUFx12_ASAP7_75t_R $dummy_x $channel_y]
   lappend node_nets [add_clock_net clock_node_${name}_net $node [list [$buffer findITerm A] [$dummy findITerm A]]]
   set_dont_touch [get_cells [$dummy getName]]
-  puts [format "Tap %s: node at x %.2f, tap buffer at x %.2f, sink at (%.2f, %.2f)" $name $node_x $tap_x $sink_x $sink_y]
+  puts [format "Tap %s: node at x %.2f, tap buffer at (%.2f, %.2f), dummy at x %.2f" $name $node_x $sink_x $tap_y $dummy_x]
 }
 set branch [add_clock_net clock_branch_net $centre $nodes]
 

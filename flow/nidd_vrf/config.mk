@@ -53,3 +53,5 @@ export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
 # The top's own flops form the first five chains, and the reset synchronizers stay off them.
 export SCAN_CHAINS = 5
 export SCAN_EXCLUDE = u_clk_reset_sync.* u_axi_reset_sync.* u_axi_reset_clk_sync.*
+# The chains are then reordered so that each crosses from clk to axi_clk at most once.
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_domains.tcl

@@ -4,11 +4,15 @@
 # they are.
 top_tree_scripts = $(addprefix flow/nidd_vrf/,clock_tree.tcl post_cts.tcl)
 
-# Register clock latency of the routed partitions from their clock pins, in ps at the slow and
-# the fast corner: the mean of the slice's 357.0 and 205.8 and control's 366.4 and 213.9 ps
-# (make clock-report-LEVEL-CORNER on their final databases). The top logic's trees are built
-# to it below their taps, so that the registers of every level see the same latency.
-PARTITION_LATENCY = 361.7 209.9
+# Target latency of the top logic's trees below their taps, in ps at the slow and the fast
+# corner, so that the top's registers meet the partitions' registers in flat timing. The
+# partitions' own runs count a driving cell on their clock pin, which the top's tap buffer
+# does not have: the routed trial top, built to the partitions' own 361.7 and 209.9 ps, put
+# its registers at a flat mean of 559.7 and 310.3 ps, against 496 and 288 ps at the slices'
+# registers and 526 and 315 ps expected at control's once its tap net is short (flat timing
+# of the trial, make flat-timing). The target is lowered by the difference to the mean of
+# those two, 49 and 9 ps.
+PARTITION_LATENCY = 313 201
 
 # The H-tree and its taps come from clock_tree.tcl, which also hands the builder its nets.
 # post_cts.tcl builds the top logic's trees to the partitions' latency, joins the axi_aclk
