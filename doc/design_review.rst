@@ -280,3 +280,47 @@ record *Closure rebuild*.
      - The ECO stage (``make eco-LEVEL``) runs on every routed level before sign-off, which reads
        its databases.
      - Run record *Timing repair on the routed databases*.
+   * - L16
+     - After the closure rebuild's ECO, ``write_accept`` missed the store clock gate's enable by
+       24.8 ps: the one gate for 141 registers was clocked 184 ps ahead of them.
+     - medium
+     - The gate is cloned to six groups of about 24 registers, each placed at its group's centre
+       ahead of the tree (``flow/vrf_slice/clock_tree.tcl``).
+     - Sign-off's ``slack`` and ``equiv`` checks on the slice.
+   * - L17
+     - Control missed setup by 23.7 ps from ``dispatch_pop`` and by 6.7 ps on ``intake_pop``, while
+       the routed trial top passed both paths with 460 ps and 88.8 ps to spare.
+     - medium
+     - ``dispatch_pop``, from the top's dispatch station beside control, has an input delay of
+       600 ps, and ``intake_pop`` an output delay of 700 ps (*Timing budgets*).
+     - Sign-off's ``slack`` check on control, flat timing.
+   * - L18
+     - Hold at four macro read-address pins stayed at -20.7 ps at FF, where the ECO's hold repair
+       stopped (RSZ-0064) with 60 ps or more of setup slack on those pins.
+     - medium
+     - The ECO stage buffers each endpoint still short of hold in front of its own pin while its
+       setup slack stays over 30 ps.
+     - Sign-off's ``slack`` check on the slice at FF.
+   * - L19
+     - Control's ECO stopped with DRT-1231 on register pins that it had not changed, in three runs.
+     - high
+     - The ECO routes the named pin's nets again from global routing; violations left at the end
+       of a route send their nets and those of cells within two sites back to global routing, and
+       then the whole block to detailed routing on its kept guides.
+     - ``make eco-vrf_ctrl``.
+   * - L20
+     - On the routed trial top, control's tap arrived 22 ps after the slices' through its 60 um
+       tap net, and the top's registers 49 ps after the slices' in flat timing, because their
+       trees were built to the partitions' own latency, which counts a driving cell on the clock
+       pin.
+     - high
+     - Each tap buffer stands at its sink with the fold on the node's M6/M7 net, and the top's
+       trees are built to 313 and 201 ps (*Nidd-VRF specification*, Clocks).
+     - ``make clock-report-nidd_vrf-CORNER`` and flat timing.
+   * - L21
+     - Flat hold missed by 44.5 ps at FF on scan inputs between ``axi_clk`` and ``clk`` registers,
+       which the chains interleaved, and which the flow's two-corner session times wrongly.
+     - medium
+     - Each top chain is reordered so that it crosses from ``clk`` to ``axi_clk`` at most once; the
+       ECO repairs that hop's hold, which the two-corner session makes look harder than it is.
+     - Flat timing at FF, sign-off's ``slack`` check at the top.

@@ -37,5 +37,7 @@ $(addprefix eco-,$(PARTITIONS)): eco-%: final-%
 # their repaired layouts.
 eco-nidd_vrf: final-nidd_vrf $(addprefix eco-,$(PARTITIONS)) $(addprefix abstract-,$(PARTITIONS))
 	$(call staged,$(ECO_BUILD)/nidd_vrf/eco/final.odb,$(ECO_SOURCE)/nidd_vrf/final.odb.hash flow/common/eco.tcl flow/common/eco.mk \
-	  $(call sdc_input,nidd_vrf) $(top_views) $(foreach level,$(PARTITIONS),$(ECO_BUILD)/$(level)/eco/final.odb.hash),\
-	  $(call eco_run,nidd_vrf,$(top_route_settings) ADDITIONAL_GDS='$(partition_gds)'))
+	  flow/nidd_vrf/eco_constraints.tcl $(call sdc_input,nidd_vrf) $(top_views) \
+	  $(foreach level,$(PARTITIONS),$(ECO_BUILD)/$(level)/eco/final.odb.hash),\
+	  $(call eco_run,nidd_vrf,$(top_route_settings) ADDITIONAL_GDS='$(partition_gds)' \
+	    ECO_CONSTRAINTS=$(CURDIR)/flow/nidd_vrf/eco_constraints.tcl))

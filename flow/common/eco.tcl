@@ -17,6 +17,11 @@ foreach corner $::env(CORNERS) {
 }
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
+# A level may take paths out of this session's repair (the top's paths between clk and the
+# divided clocks, which a two-corner session times wrongly); sign-off still times them.
+if {[env_var_exists_and_non_empty ECO_CONSTRAINTS]} {
+  source $::env(ECO_CONSTRAINTS)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
@@ -164,6 +169,41 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -verbose
 
+# HOLD LEFTOVERS
+# repair_timing -hold can stop with RSZ-0064 and leave a few endpoints: the slice's macro
+# read addresses, whose nets each reach several macros, kept -17.4 ps with 60 ps or more of
+# setup slack. Each endpoint still short of hold gets a buffer of its own in front of its
+# pin, one a round, while its setup slack stays over 30 ps (a BUFx2 takes about 20 ps at SS).
+proc hold_endpoints {} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max 0] {
+    lappend pins [get_property $path endpoint]
+  }
+  return $pins
+}
+for {set round 1} {$round <= 6} {incr round} {
+  set padded 0
+  foreach pin [hold_endpoints] {
+    set name [get_full_name $pin]
+    set setup_slack [get_property $pin slack_max]
+    if {$setup_slack < 30} {
+      puts [format "Hold pad skipped at %s: setup slack %.1f ps" $name $setup_slack]
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_R \
+      -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] \
+      -buffer_name hold_pad -net_name hold_pad_net
+    puts [format "Hold pad %d at %s, hold slack %.1f ps, setup slack %.1f ps" $round $name \
+      [get_property $pin slack_min] $setup_slack]
+    incr padded
+  }
+  if {$padded == 0} {
+    break
+  }
+}
+
 report_figures "repaired, before legalization"
 
 # LEGALIZATION
@@ -272,21 +312,162 @@ source_step_tcl PRE GLOBAL_ROUTE
 global_route -congestion_report_file $reports/eco_congestion.rpt {*}[env_var_or_empty GLOBAL_ROUTE_ARGS]
 
 # DETAILED ROUTING
-# Should the router still stop with DRT-1231, the error names no cell, so the nets of cells
-# within a wider reach of the changed cells lose their wires and the route runs again, at
-# most three times.
+# The router can stop with DRT-1231 (a pin without an access point) on a register pin whose
+# net the ECO did not touch; neighbour rerouting alone did not cure it on control. The error
+# names the pin, so each named pin's cell loses the wires of all its nets, and the route runs
+# again. Should it stop a third time, every signal wire is destroyed and the whole block is
+# routed again on its kept guides.
 set route_arguments [list -output_drc $reports/eco_route_drc.rpt -output_maze $results/eco_maze.log \
   -verbose 1]
-for {set attempt 1} {[catch {detailed_route {*}$route_arguments} message]} {incr attempt} {
-  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+set route_log $reports/eco_detailed_route.log
+
+proc pins_without_access {log} {
+  set stream [open $log]
+  set text [read $stream]
+  close $stream
+  return [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
+}
+
+proc find_named_inst {name} {
+  global block
+  foreach candidate [list $name [string map {\\ ""} $name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
+proc reroute_all_wires {} {
+  global block
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "Wires of all $count signal and clock nets destroyed, guides kept"
+}
+
+proc route_details {} {
+  global route_arguments
+  detailed_route {*}$route_arguments
+}
+
+for {set attempt 1} {[catch {tee -file $route_log route_details} message]} {incr attempt} {
+  if {$attempt == 4 || ![string match *DRT-1231* $message]} {
     error $message
   }
-  reroute_neighbours [expr {8 * $attempt}]
+  if {$attempt == 3} {
+    reroute_all_wires
+    continue
+  }
+  set nets [dict create]
+  foreach {line pin} [pins_without_access $route_log] {
+    set inst [find_named_inst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "DRT-1231 names $pin, whose cell is not in the block"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  if {[dict size $nets] == 0} {
+    error "DRT-1231 stopped the route, and its log names no pin"
+  }
+  dict for {name net} $nets {
+    puts "DRT-1231: net $name routed again"
+    reroute $net
+  }
+  if {$attempt == 2} {
+    reroute_neighbours 8
+  }
   set retry_arguments [env_var_or_empty GLOBAL_ROUTE_ARGS]
   if {"-allow_congestion" ni $retry_arguments} {
     lappend retry_arguments -allow_congestion
   }
   global_route {*}$retry_arguments
+}
+
+# LEFT VIOLATIONS
+# A partial route can end with violations that its last iterations no longer clear, where new
+# and kept wires meet at crowded pins: control's ECO ended with 160 spacing and short
+# violations around the clock root pads at its south pins. The nets that the report names, and
+# those of every cell within two sites of a violation, then lose their wires and guides and are
+# routed again. Should violations remain, every signal wire is destroyed and the block is
+# routed again on its kept guides.
+proc violation_nets {report} {
+  global block microns site_width
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set nets [dict create]
+  set boxes {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        lassign [split $source :] kind name
+        if {$kind eq "net"} {
+          set net [$block findNet $name]
+        } else {
+          continue
+        }
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set nets [$net getName] $net
+        }
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      set reach [expr {2 * $site_width}]
+      lappend boxes [list [expr {round($x0 * $microns) - $reach}] [expr {round($y0 * $microns) - $reach}] \
+        [expr {round($x1 * $microns) + $reach}] [expr {round($y1 * $microns) + $reach}]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set nets [$net getName] $net
+          }
+        }
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+  file copy -force $reports/eco_route_drc.rpt $reports/eco_route_drc_first.rpt
+  set nets [violation_nets $reports/eco_route_drc.rpt]
+  puts "Route ended with $violations violations: [dict size $nets] nets at them routed again"
+  dict for {name net} $nets {
+    reroute $net
+  }
+  set retry_arguments [env_var_or_empty GLOBAL_ROUTE_ARGS]
+  if {"-allow_congestion" ni $retry_arguments} {
+    lappend retry_arguments -allow_congestion
+  }
+  global_route {*}$retry_arguments
+  route_details
+}
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+  puts "Route ended with $violations violations again: the whole block is routed again"
+  reroute_all_wires
+  route_details
 }
 
 # ANTENNAS
