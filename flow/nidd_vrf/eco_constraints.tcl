@@ -10,3 +10,7 @@ set_false_path -setup -from [get_clocks {axi_clk axi_aclk}] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks {axi_clk axi_aclk}] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks axi_aclk] -to [get_clocks axi_clk]
 set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks axi_aclk]
+
+# The top's SDC, read at global level just before this file, uses block as a loop variable
+# over the partitions, which overwrites the ECO's database handle of that name.
+set block [ord::get_db_block]
