@@ -229,3 +229,43 @@ sign-off command's figures with the built trees and extracted parasitics, and th
      - 
      - 
      - *Closure rebuild*
+   * - slice, second rebuild, after the ECO
+     - ``vrf_slice``
+     - GDS, whole sign-off
+     - -58.3
+     - -1,771
+     - +3.0
+     - 0
+     - 0
+     - 3,245
+     - *Second closure rebuild*
+   * - control, second rebuild, after the ECO
+     - ``vrf_ctrl``
+     - GDS, whole sign-off
+     - -16.7
+     - -47
+     - +2.7
+     - 0
+     - 0
+     - 1,886
+     - *Second closure rebuild*
+   * - control, second ECO round
+     - ``vrf_ctrl``
+     - ECO repair (crashed, trial)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - *Second closure rebuild*
+   * - control, ECO with a 30 ps setup margin
+     - ``vrf_ctrl``
+     - ECO, routed (trial)
+     - -33.9
+     - -619
+     - +0.9
+     - 
+     - 0
+     - 1,887
+     - *Second closure rebuild*
