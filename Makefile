@@ -28,8 +28,9 @@ orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 results = build/$(1)/orfs/results/asap7/$(1)/base
 
 synth_inputs = flow/common/asap7.mk flow/$(1)/config.mk flow/cells/*
-# A level's clock-tree and routing scripts are inputs of their own stages only.
-tree_files = %/route.mk %/clock_tree.tcl %/post_cts.tcl %/pre_route.tcl %/rename_nets.tcl
+# A level's clock-tree, routing and ECO scripts are inputs of their own stages only.
+tree_files = %/route.mk %/clock_tree.tcl %/post_cts.tcl %/pre_route.tcl %/rename_nets.tcl \
+  %/eco_constraints.tcl
 layout_inputs = $(addprefix flow/common/,asap7.mk grid.tcl edge_pins.tcl pdn.tcl repair_placed.tcl) \
   $(filter-out $(tree_files),$(wildcard flow/$(1)/*)) flow/scan/*
 rtl_inputs = $(shell $(call orfs,$(1)) print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p')

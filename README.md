@@ -10,13 +10,14 @@ logic (`nidd_vrf`), with 32 macros.
 
 ![Routed top level, trial of the rebuilt floorplan](runs/pictures/nidd_vrf_closure_trial.png)
 
-The design is **not signed off**. Both partitions were rebuilt from the frozen RTL on the
-reshaped floorplan, repaired by the ECO stage (the slice) and judged whole by the sign-off
-command in both modes; they end in SIGNOFF FAIL, with setup and hold misses of 16 to 29 ps left
-(and pending rows that those runs closed). The top was built on them once as a trial outside
-`make`, and has no sign-off run since the first layout. Every open item is listed in
-`signoff/pending` with its figure. The run records are *Closure rebuild* (`runs/closure.rst`)
-and *First layout of every level* (`runs/first_layout.rst`).
+The design is **not signed off**. Both partitions were built a second time from the frozen RTL
+with the fixes of the routed trial, repaired by the ECO stage and judged whole by the sign-off
+command in both modes: the slice ends in SIGNOFF OPEN and control in SIGNOFF FAIL, each on setup
+alone (slice -58.3 ps on its operand outputs, control -16.7 ps), with hold, clocks, IR drop,
+electrical, DRC, LVS, equivalence and gate-level simulation passing. The top has not been
+judged on them yet. Every open item is listed in `signoff/pending` with its figure. The run
+records are *Second closure rebuild* (`runs/second_rebuild.rst`), *Closure rebuild*
+(`runs/closure.rst`) and *First layout of every level* (`runs/first_layout.rst`).
 
 The RTL is frozen at commit be952b0. A later change to `rtl/` needs a reason from a report, a
 review or a failing test, named in its commit message.
@@ -35,17 +36,17 @@ that gave it and the commit it was run on. Sign-off figures come from
 | Conflict-free stream | 1 per cycle, at most 9 cycles | 1 per cycle, 6 to 7 cycles | bench `+test=stream` | 048dee1 |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | sign-off `coverage` | slice 9344b6f, control c2a9307 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | top 29 and 20; slice and control pass the sign-off `mutants` check | sign-off `mutants` | 7208048 |
-| Setup at SS, sign-off | WNS 0 | slice -28.5 ps (operand outputs), control -23.7 ps (before its ECO); top -172.7 ps at the first layout | `runs/closure.rst`, `runs/first_layout.rst` | 9344b6f, d641d6e, 0df7d59 |
-| Hold at FF, sign-off | WNS 0 | slice -20.7 ps, control -15.8 ps (before its ECO); top -26.5 ps at the first layout | `runs/closure.rst`, `runs/first_layout.rst` | 9344b6f, d641d6e, 0df7d59 |
+| Setup at SS, sign-off | WNS 0 | slice -58.3 ps (operand outputs), control -16.7 ps, both after the ECO; top -172.7 ps at the first layout | `runs/second_rebuild.rst`, `runs/first_layout.rst` | a9c6806, 0df7d59 |
+| Hold at FF, sign-off | WNS 0 | slice +3.0 ps, control +2.7 ps, after the ECO; top -26.5 ps at the first layout | `runs/second_rebuild.rst`, `runs/first_layout.rst` | a9c6806, 0df7d59 |
 | Flat timing with parasitics | met at SS and FF | trial: setup -234.2 ps at SS (write row across a slice twice, pins since moved), hold -44.5 ps at FF; grant and select paths +170.8 ps or more | `runs/closure.rst` | 9344b6f |
 | Insertion delay | 600 ps (`clk`), 700 ps (`axi_clk`) | trial: latest `clk` register 596.8 ps flat and 641.5 ps in the top's clock report, `axi_clk` 549.8 ps flat | `runs/closure.rst` | 9344b6f |
 | Skew | 100 ps, flat across levels | trial: 145.9 ps at SS, 78.3 ps at FF; slices 59.6 ps and control 43.0 ps alone | `runs/closure.rst` | 9344b6f, d641d6e |
 | Tap arrivals of the H-tree | within 25 ps | trial, routed: 37.4 ps at SS (control 22 ps late); 12.2 ps at SS and 8.5 ps at FF in the tree stage on placement parasitics | `runs/closure.rst` | 9344b6f |
 | `wclk` early at FF | at least 50 ps | 59.5 to 86.4 ps | `make clock-report-vrf_slice-fast` | d641d6e |
-| Hold buffers | under 10% of cell area | slice 3.94%, control 0.79% | `runs/closure.rst` | 4db1593, d641d6e |
-| Clock-pin slew at TT, sign-off | 60 ps | slice 46.3 ps, control 28.6 ps | `runs/closure.rst` | 9344b6f, d641d6e |
-| Static IR drop, sign-off | 1% partitions, 2% top | slice 0.84%, control 0.29%; top trial 1.55% (own analysis), 27.1% at the first layout | `runs/closure.rst`, `runs/die_outline.rst` | 9344b6f, d641d6e |
-| Router violations and DRC | none | 0 and DRC clean in both partitions after the ECO | `runs/closure.rst` | 9344b6f, d641d6e |
+| Hold buffers | under 10% of cell area | slice 3.46%, control 1.40% | `runs/second_rebuild.rst` | a9c6806 |
+| Clock-pin slew at TT, sign-off | 60 ps | slice 49.6 ps, control 26.4 ps | `runs/second_rebuild.rst` | a9c6806 |
+| Static IR drop, sign-off | 1% partitions, 2% top | slice 0.83%, control 0.31%; top trial 1.55% (own analysis), 27.1% at the first layout | `runs/second_rebuild.rst`, `runs/closure.rst` | a9c6806, 9344b6f |
+| Router violations and DRC | none | 0 and DRC clean in both partitions after the ECO | `runs/second_rebuild.rst` | a9c6806 |
 | Cells as placed (4 slices, control, top) | about 106,000 and 32 macros | 102,762 and 32 macros | `runs/first_synthesis.rst` | 4069b4d |
 | Utilization | 48% slice, 62% control at the start | 48% and 62% at the floorplan, 54.7% and 69.5% routed | `runs/closure.rst` | 4db1593, d641d6e |
 | Die | near 2:1, at most 53,500 um2 | 322.272 x 164.16 um, 1.96:1, 52,904 um2 | `runs/die_outline.rst` | be8d9b5 |
@@ -95,10 +96,11 @@ slew under 50 ps, the H-tree with matched taps and the forwarded `axi_aclk`; the
 the hand-off scripts with their failing cases.
 
 What is open is listed in `signoff/pending`, each row with its figure. In short: the slice's
-operand outputs (-28.5 ps), `write_accept` and the macros' read-address hold; control's
-`dispatch_pop` and intake paths, and its ECO, whose router stops with DRT-1231; the top's run
-through `make` and sign-off on the rebuilt partitions, with the taps' drift once routed (flat
-skew 145.9 ps in the trial). Release 1.0 waits for these.
+operand outputs (-58.3 ps at SS, where placement parasitics read +32.3 ps: the read pointer's
+routed fanout) and 12 macro read-address pins (-13.7 ps); control's collector-table rows
+(-16.7 ps) and `intake_pop` (-3.6 ps), which its ECO sized on placement parasitics and lost once
+routed; the top's sign-off, flat timing and clock reports on the rebuilt partitions. Release
+1.0 waits for these.
 
 The project's own checks stand beside the sign-off command where it measures nothing: the scan
 shift simulation, the four-state simulation, the floorplan check, the clock and layout reports,
