@@ -269,3 +269,23 @@ sign-off command's figures with the built trees and extracted parasitics, and th
      - 0
      - 1,887
      - *Second closure rebuild*
+   * - top through make, routed, before its ECO
+     - ``nidd_vrf``
+     - GDS (ECO not finished)
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 622
+     - *Second closure rebuild*
+   * - flat timing of the routed top before its ECO, func
+     - all
+     - sta on final netlists and SPEF
+     - -179.3
+     - -2,585
+     - -15.2
+     - 
+     - 
+     - 
+     - *Second closure rebuild*

@@ -117,3 +117,96 @@ routed and extracted, against -16.7 ps on 6 with the committed margin. The route
 by tens of ps with the reroute itself, so a larger margin is no fix. Threshold swaps keep a
 cell's layout and need no reroute, so a swap-only repair on the extracted parasitics, after the
 ECO's route, is the next attempt for both partitions.
+
+Top through ``make``
+--------------------
+
+Command: ``make eco-nidd_vrf`` (files of c8dee2e), which rebuilt the partitions' views from their
+ECO databases, then the top's floorplan, placement, tree, routing and GDS at 8 threads. A change
+of ``flow/nidd_vrf/eco_constraints.tcl`` reran the top from placement once, with the same inputs
+otherwise; that file is now an input of the ECO stage only (b1b7e0f). Global routing ended with
+no overflow and detailed routing with none left after four passes (2,127, 351, 168, 0; 35.5 min).
+
+The tree stage read the taps at 174.1 to 201.4 ps at SS (27.3 ps apart) and 97.7 to 114.3 ps at
+FF on placement parasitics. The top-logic trees came to 323.3 to 329.1 ps at SS and 172.5 to
+178.0 ps at FF against the target of 313 and 201 ps: the delay buffers' ratio between the corners
+does not fit that target's, and the loop stops where a buffer no longer helps the worse corner.
+All five top chains hold registers of both clocks; each crosses from ``clk`` to ``axi_clk`` once, and none crosses back.
+
+Figures of the routed top before its ECO (``make clock-report-nidd_vrf-CORNER`` with ``ODB`` and
+``SPEF`` set to ``build/nidd_vrf/final.*``, and ``scripts/flat_timing.tcl`` on the top's final
+netlist and SPEF with the partitions' sign-off netlists and SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed trial (*Closure rebuild*)
+     - This build, before the top's ECO
+   * - tap arrivals at SS (limit: within 25 ps)
+     - 164.2 to 201.6 ps, control last
+     - slices 172.6 to 175.1, control 177.2, bands 178.7 and 182.0, divider 200.6 ps: 28.0 ps
+   * - tap arrivals at FF
+     - 
+     - 98.6 to 116.3 ps, 17.6 ps, the divider last
+   * - top's latest ``clk`` register at SS (limit 600 ps)
+     - 641.5 ps
+     - 589.4 ps
+   * - top's register skew at SS
+     - 65.0 ps
+     - 72.8 ps
+   * - clock-pin slew at SS, worst
+     - 91.8 ps
+     - 71.8 ps (``u_intake_queue.head_entry[44]``), left to the ECO's clock repeaters
+   * - mean register arrival, flat, SS: slices, control, top
+     - 494.3 to 498.5, 550.1, 559.7 ps
+     - 490.0 to 492.4, 503.7, 512.9 ps
+   * - flat skew at SS and FF (limit 100 ps)
+     - 145.9 and 78.3 ps
+     - 91.0 and 59.7 ps
+   * - flat setup WNS at SS
+     - -234.2 ps (write row)
+     - -179.3 ps on ``dsp_opcode[12]``, the top's own dispatch outputs; TNS -2,584.6 ps
+   * - flat hold WNS at SS and FF
+     - -42.0 and -44.5 ps (scan hops between the clocks)
+     - +10.0 and -15.2 ps (``u_dispatch_station.queue_entry[130]``, before the ECO's hold repair)
+   * - paths between levels, worst setup at SS
+     - -1.2 ps (top to control)
+     - -28.9 ps (top to control's ``read_row`` registers); all others +27.4 ps or more
+   * - paths from ``scan_in`` ending on scan inputs held by ``scan_en`` = 0
+     - 63 of 63
+     - 63 of 63
+
+The short tap nets worked: control's tap arrives with the slices' (177.2 against 172.6 to
+175.1 ps), and the bands within 10 ps of them. The divider's tap is 26 to 28 ps late: its tap
+buffer stands at the divider, 118 um west of the centre, so its node's net runs about 120 um on
+M6 to it, against 40 um to a slice's tap buffer, and its node drives twice a slice node's wire.
+The next fix is to share that length between the branch and the node net, or to place the
+divider near the centre. The new tree target brought the levels' mean arrivals within 23 ps at
+SS and the flat skew under its limit at both corners.
+
+The top's output ports from the dispatch station miss by up to 179.3 ps once routed, where the
+tree stage read -53.7 ps on placement parasitics; like the slice's operands, routed wires here are
+far slower than placement estimates. The path from the top to control's ``read_row`` registers
+(-28.9 ps) is the only miss between levels.
+
+The top's ECO was still in its detailed route when this record was written (violations 2,916,
+199 and 3,116 after its first three passes, about 15 minutes a pass), so the top has no repaired
+database and no sign-off run in this rebuild.
+
+In the picture of the routed top, the nets from the dispatch station, whose registers sit in the
+channel below control, run down the centre channel between the slices to the ``dsp_`` ports on
+the south edge, about 150 um. Placing the station's output registers at the south edge is the
+next fix for those ports.
+
+Pictures
+--------
+
+Routed top before its ECO, and the slice and control after theirs, drawn by
+``flow/common/pictures.tcl``.
+
+.. image:: pictures/nidd_vrf_second_routed.png
+
+.. image:: pictures/vrf_slice_second_routed.png
+
+.. image:: pictures/vrf_ctrl_second_routed.png

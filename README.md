@@ -8,14 +8,16 @@ configuration and conflict statistics sit behind AXI4-Lite. The block is built i
 1.0 GHz as four hardened lane slices (`vrf_slice`), a control partition (`vrf_ctrl`) and top
 logic (`nidd_vrf`), with 32 macros.
 
-![Routed top level, trial of the rebuilt floorplan](runs/pictures/nidd_vrf_closure_trial.png)
+![Routed top level of the second rebuild, before its ECO](runs/pictures/nidd_vrf_second_routed.png)
 
 The design is **not signed off**. Both partitions were built a second time from the frozen RTL
 with the fixes of the routed trial, repaired by the ECO stage and judged whole by the sign-off
 command in both modes: the slice ends in SIGNOFF OPEN and control in SIGNOFF FAIL, each on setup
 alone (slice -58.3 ps on its operand outputs, control -16.7 ps), with hold, clocks, IR drop,
-electrical, DRC, LVS, equivalence and gate-level simulation passing. The top has not been
-judged on them yet. Every open item is listed in `signoff/pending` with its figure. The run
+electrical, DRC, LVS, equivalence and gate-level simulation passing. The top was then built
+through `make` on them and routed clean, but its ECO had not finished and it has no sign-off
+run; its clock report and flat timing before the ECO put the flat skew within its limit (91.0 ps)
+and miss setup by 179.3 ps on its own dispatch outputs. Every open item is listed in `signoff/pending` with its figure. The run
 records are *Second closure rebuild* (`runs/second_rebuild.rst`), *Closure rebuild*
 (`runs/closure.rst`) and *First layout of every level* (`runs/first_layout.rst`).
 
@@ -38,10 +40,10 @@ that gave it and the commit it was run on. Sign-off figures come from
 | Mutants caught | 26 of 30, 14 of 20 in control logic | top 29 and 20; slice and control pass the sign-off `mutants` check | sign-off `mutants` | 7208048 |
 | Setup at SS, sign-off | WNS 0 | slice -58.3 ps (operand outputs), control -16.7 ps, both after the ECO; top -172.7 ps at the first layout | `runs/second_rebuild.rst`, `runs/first_layout.rst` | a9c6806, 0df7d59 |
 | Hold at FF, sign-off | WNS 0 | slice +3.0 ps, control +2.7 ps, after the ECO; top -26.5 ps at the first layout | `runs/second_rebuild.rst`, `runs/first_layout.rst` | a9c6806, 0df7d59 |
-| Flat timing with parasitics | met at SS and FF | trial: setup -234.2 ps at SS (write row across a slice twice, pins since moved), hold -44.5 ps at FF; grant and select paths +170.8 ps or more | `runs/closure.rst` | 9344b6f |
-| Insertion delay | 600 ps (`clk`), 700 ps (`axi_clk`) | trial: latest `clk` register 596.8 ps flat and 641.5 ps in the top's clock report, `axi_clk` 549.8 ps flat | `runs/closure.rst` | 9344b6f |
-| Skew | 100 ps, flat across levels | trial: 145.9 ps at SS, 78.3 ps at FF; slices 59.6 ps and control 43.0 ps alone | `runs/closure.rst` | 9344b6f, d641d6e |
-| Tap arrivals of the H-tree | within 25 ps | trial, routed: 37.4 ps at SS (control 22 ps late); 12.2 ps at SS and 8.5 ps at FF in the tree stage on placement parasitics | `runs/closure.rst` | 9344b6f |
+| Flat timing with parasitics | met at SS and FF | top before its ECO: setup -179.3 ps at SS (the top's `dsp_opcode` outputs), hold -15.2 ps at FF; grant and select paths +188.1 ps or more | `runs/second_rebuild.rst` | c8dee2e |
+| Insertion delay | 600 ps (`clk`), 700 ps (`axi_clk`) | top before its ECO: latest `clk` register 545.8 ps flat and 589.4 ps in the top's clock report, `axi_clk` 527.3 ps flat | `runs/second_rebuild.rst` | c8dee2e |
+| Skew | 100 ps, flat across levels | top before its ECO: 91.0 ps at SS, 59.7 ps at FF; slice 58.2 ps and control 39.1 ps alone | `runs/second_rebuild.rst` | c8dee2e, a9c6806 |
+| Tap arrivals of the H-tree | within 25 ps | top before its ECO, routed: 28.0 ps at SS and 17.6 ps at FF, the divider late; the other seven taps within 9.4 ps at SS | `runs/second_rebuild.rst` | c8dee2e |
 | `wclk` early at FF | at least 50 ps | 59.5 to 86.4 ps | `make clock-report-vrf_slice-fast` | d641d6e |
 | Hold buffers | under 10% of cell area | slice 3.46%, control 1.40% | `runs/second_rebuild.rst` | a9c6806 |
 | Clock-pin slew at TT, sign-off | 60 ps | slice 49.6 ps, control 26.4 ps | `runs/second_rebuild.rst` | a9c6806 |
@@ -99,8 +101,8 @@ What is open is listed in `signoff/pending`, each row with its figure. In short:
 operand outputs (-58.3 ps at SS, where placement parasitics read +32.3 ps: the read pointer's
 routed fanout) and 12 macro read-address pins (-13.7 ps); control's collector-table rows
 (-16.7 ps) and `intake_pop` (-3.6 ps), which its ECO sized on placement parasitics and lost once
-routed; the top's sign-off, flat timing and clock reports on the rebuilt partitions. Release
-1.0 waits for these.
+routed; the top's ECO and sign-off, its dispatch outputs (-179.3 ps flat, before the ECO) and the
+divider's H-tree tap (26 to 28 ps late). Release 1.0 waits for these.
 
 The project's own checks stand beside the sign-off command where it measures nothing: the scan
 shift simulation, the four-state simulation, the floorplan check, the clock and layout reports,
