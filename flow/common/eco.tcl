@@ -1,66 +1,10 @@
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-
-# DESIGN
-read_db $::env(ECO_INPUT)
-set block [ord::get_db_block]
-set microns [$block getDbUnitsPerMicron]
-set results $::env(RESULTS_DIR)
-set reports $::env(REPORTS_DIR)
-
-# PARASITICS AND CONSTRAINTS
-# Every corner gets the level's extracted SPEF, since the kit has one set of extraction
-# rules. The SPEF is read first, because the SDC takes port delays from the mean clock
-# arrival at the registers of the built tree.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
-set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
-# A level may take paths out of this session's repair (the top's paths between clk and the
-# divided clocks, which a two-corner session times wrongly); sign-off still times them.
-if {[env_var_exists_and_non_empty ECO_CONSTRAINTS]} {
-  source $::env(ECO_CONSTRAINTS)
-}
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-set_dont_use $::env(DONT_USE_CELLS)
-source $::env(FASTROUTE_TCL)
-
-proc report_figures {stage} {
-  puts "ECO FIGURES $stage"
-  foreach corner $::env(CORNERS) {
-    report_checks -path_delay min_max -corner $corner -format end -group_path_count 3 -digits 1
-  }
-  foreach {check side} {setup max hold min} {
-    puts [format "%s WNS %.1f TNS %.1f endpoints %d" $check \
-      [sta::time_sta_ui [sta::worst_slack_cmd $side]] \
-      [sta::time_sta_ui [sta::total_negative_slack_cmd $side]] [sta::endpoint_violation_count $side]]
-  }
-  # The fanout count crashes this OpenROAD build (CheckFanouts), so fanout is left to sign-off.
-  puts "slew violations [sta::max_slew_violation_count]"
-  puts "capacitance violations [sta::max_capacitance_violation_count]"
-  set worst_clock_slew 0.0
-  foreach pin [sta::all_registers -clock_pins] {
-    set worst_clock_slew [expr {max($worst_clock_slew, [get_property $pin slew_max])}]
-  }
-  puts [format "worst register clock slew %.1f" $worst_clock_slew]
-  set cell_area 0.0
-  set hold_area 0.0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[is_physical_only_master $master] || [$master isBlock]} {
-      continue
-    }
-    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
-    set cell_area [expr {$cell_area + $area}]
-    if {[string match hold* [$inst getName]]} {
-      set hold_area [expr {$hold_area + $area}]
-    }
-  }
-  puts [format "hold buffers %.2f um2, %.2f%% of cell area %.1f um2" $hold_area \
-    [expr {100.0 * $hold_area / $cell_area}] $cell_area]
-}
+# ECO STAGE, FIRST SESSION
+# Repairs the routed level, legalizes the changed cells and routes their nets. The route is
+# finished in sessions of their own by eco_route.tcl, which also fills the level, writes the
+# results and extracts them.
+set eco_database $::env(ECO_INPUT)
+set eco_sdc $::env(LEVEL_SDC)
+source [file join [file dirname [info script]] eco_session.tcl]
 
 report_figures "as routed"
 
@@ -234,15 +178,6 @@ foreach {inst status} $held {
 check_placement -verbose
 
 # TOUCHED NETS
-proc reroute {net} {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
-}
-
 set touched_nets [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -269,253 +204,28 @@ foreach name [dict keys $touched_nets] {
 puts "ECO changed [dict size $touched_nets] nets and [llength $changed] cells"
 
 # NEIGHBOURS
-# A new or moved cell can take the access point of a neighbour's pin, and the router then
-# stops with DRT-1231 on a net that was not touched (control's decode registers). The nets of
-# every cell within a few sites of a changed cell are routed again too.
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_cells [dict create]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    dict lappend row_cells [[$inst getBBox] yMin] $inst
-  }
-}
-
-proc reroute_neighbours {sites} {
-  global block changed row_cells site_width
-  set reach [expr {$sites * $site_width}]
-  set nets [dict create]
-  foreach inst $changed {
-    set box [$inst getBBox]
-    foreach other [dict get $row_cells [$box yMin]] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} {
-        continue
-      }
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-  }
-  dict for {name net} $nets {
-    reroute $net
-  }
-  puts "Nets of cells within $sites sites of a changed cell routed again: [dict size $nets]"
-}
-reroute_neighbours 2
+# The nets of every cell within two sites of a changed cell are routed again too (see
+# reroute_neighbours in eco_procs.tcl).
+reroute_neighbours $changed 2
 
 # GLOBAL ROUTING
 # Only nets without guides are routed, and the top's own layer settings apply.
 source_step_tcl PRE GLOBAL_ROUTE
 global_route -congestion_report_file $reports/eco_congestion.rpt {*}[env_var_or_empty GLOBAL_ROUTE_ARGS]
 
-# DETAILED ROUTING
-# The router can stop with DRT-1231 (a pin without an access point) on a register pin whose
-# net the ECO did not touch; neighbour rerouting alone did not cure it on control. The error
-# names the pin, so each named pin's cell loses the wires of all its nets, and the route runs
-# again; at the second stop the cells within eight sites lose theirs too, and at the third
-# every signal wire is destroyed and the whole block is routed again on its kept guides. Every
-# detailed route of the stage goes through this: the third rebuild's slice met DRT-1231 again
-# in the route after its left violations, outside the retry, and the stage stopped there.
-# A route that has not cleared its violations by its 24th iteration has stalled: the ECO
-# routes ended in 7 to 10 iterations, and those that went on stayed at one count (162 at the
-# second rebuild's top, 318 at the third's slice) for dozens of iterations of about a minute.
-# The nets at the violations are then routed again (LEFT VIOLATIONS).
-set route_arguments [list -output_drc $reports/eco_route_drc.rpt -output_maze $results/eco_maze.log \
-  -verbose 1 -droute_end_iter 24]
-set route_log $reports/eco_detailed_route.log
-
-proc pins_without_access {log} {
-  set stream [open $log]
-  set text [read $stream]
-  close $stream
-  return [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
-}
-
-proc find_named_inst {name} {
-  global block
-  foreach candidate [list $name [string map {\\ ""} $name]] {
-    set inst [$block findInst $candidate]
-    if {$inst ne "NULL"} {
-      return $inst
-    }
-  }
-  return NULL
-}
-
-proc reroute_all_wires {} {
-  global block
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  puts "Wires of all $count signal and clock nets destroyed, guides kept"
-}
-
-proc route_once {} {
-  global route_arguments
-  detailed_route {*}$route_arguments
-}
-
-proc global_route_retry {} {
-  set retry_arguments [env_var_or_empty GLOBAL_ROUTE_ARGS]
-  if {"-allow_congestion" ni $retry_arguments} {
-    lappend retry_arguments -allow_congestion
-  }
-  global_route {*}$retry_arguments
-}
-
-proc route_details {} {
-  global route_log
-  for {set attempt 1} {[catch {tee -file $route_log route_once} message]} {incr attempt} {
-    if {$attempt == 4 || ![string match *DRT-1231* $message]} {
-      error $message
-    }
-    if {$attempt == 3} {
-      reroute_all_wires
-      continue
-    }
-    set nets [dict create]
-    foreach {line pin} [pins_without_access $route_log] {
-      set inst [find_named_inst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} {
-        error "DRT-1231 names $pin, whose cell is not in the block"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-    if {[dict size $nets] == 0} {
-      error "DRT-1231 stopped the route, and its log names no pin"
-    }
-    dict for {name net} $nets {
-      puts "DRT-1231: net $name routed again"
-      reroute $net
-    }
-    if {$attempt == 2} {
-      reroute_neighbours 8
-    }
-    global_route_retry
-  }
-}
-
+# DETAILED ROUTING (see route_details in eco_procs.tcl)
 route_details
 
-# LEFT VIOLATIONS
-# A partial route can end with violations that its last iterations no longer clear, where new
-# and kept wires meet at crowded pins: control's ECO ended with 160 spacing and short
-# violations around the clock root pads at its south pins. The nets that the report names, and
-# those of every cell within two sites of a violation, then lose their wires and guides and are
-# routed again. Should violations remain, every signal wire is destroyed and the block is
-# routed again on its kept guides.
-proc violation_nets {report} {
-  global block microns site_width
-  set stream [open $report]
-  set text [read $stream]
-  close $stream
-  set nets [dict create]
-  set boxes {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source $sources {
-        lassign [split $source :] kind name
-        if {$kind eq "net"} {
-          set net [$block findNet $name]
-        } else {
-          continue
-        }
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-          dict set nets [$net getName] $net
-        }
-      }
-    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-      set reach [expr {2 * $site_width}]
-      lappend boxes [list [expr {round($x0 * $microns) - $reach}] [expr {round($y0 * $microns) - $reach}] \
-        [expr {round($x1 * $microns) + $reach}] [expr {round($y1 * $microns) + $reach}]]
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach area $boxes {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-            dict set nets [$net getName] $net
-          }
-        }
-        break
-      }
-    }
-  }
-  return $nets
-}
-
+# HAND-OVER
+# A second detailed route in one session ended exactly as the first: the third rebuild's slice
+# stopped at the same 318 violations, in an identical report, after its left violations were
+# routed again, and after its whole block was; the same kind of database, read in a new
+# session, routed clean. So the route is finished in new sessions (eco_route.tcl), which read
+# this database, its constraints as this session resolved them, and the route's state.
 set violations [drt::detailed_route_num_drvs]
-if {$violations > 0} {
-  file copy -force $reports/eco_route_drc.rpt $reports/eco_route_drc_first.rpt
-  set nets [violation_nets $reports/eco_route_drc.rpt]
-  puts "Route ended with $violations violations: [dict size $nets] nets at them routed again"
-  dict for {name net} $nets {
-    reroute $net
-  }
-  global_route_retry
-  route_details
-}
-set violations [drt::detailed_route_num_drvs]
-if {$violations > 0} {
-  puts "Route ended with $violations violations again: the whole block is routed again"
-  reroute_all_wires
-  route_details
-}
-
-# ANTENNAS
-# Rerouted nets can break the antenna rules again, and each repair needs another route.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  route_details
-}
-check_antennas -report_file $reports/eco_antennas.log
-set route_violations [drt::detailed_route_num_drvs]
-puts "ECO route violations $route_violations"
-if {$route_violations > 0} {
-  write_db $results/eco_failed.odb
-  error "Detailed routing ended with $route_violations violations, see $reports/eco_route_drc.rpt."
-}
-
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-if {![design_is_routed -verbose]} {
-  error "The design has unrouted nets after the ECO."
-}
-
-# RESULTS
-# The database and the DEF are written ahead of the extraction, which drops the router's
-# patches. The GDS is streamed from the DEF.
-write_db $results/6_final.odb
-write_def $results/6_final.def
-write_verilog $results/6_final.v -remove_cells [find_physical_only_masters]
-write_sdc -no_timestamp $results/6_final.sdc
-
-# EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/6_final.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $results/6_final.spef
-}
-report_figures "routed and extracted"
+puts "ECO first route violations $violations"
+write_db $results/eco_routed.odb
+write_sdc -no_timestamp $results/eco_routed.sdc
+set stream [open $results/eco_route_state w]
+puts $stream "violations $violations pass 0"
+close $stream
