@@ -23,9 +23,11 @@ tree_settings = SKIP_CTS_REPAIR_TIMING=1 \
 	CTS_CLUSTER_DIAMETER=40 \
 	HOLD_SLACK_MARGIN=5
 
-# A level's own tree script runs first and then sources the common one: the slice clones
-# its write register's clock gate (flow/vrf_slice/clock_tree.tcl).
-tree_settings_vrf_slice = PRE_CTS_TCL=$(CURDIR)/flow/vrf_slice/clock_tree.tcl
+# A level's own tree scripts run first and then source the common ones: the slice clones
+# its write register's clock gate before the tree (flow/vrf_slice/clock_tree.tcl), and clocks
+# its read pointer one level up the built tree (flow/vrf_slice/post_cts.tcl).
+tree_settings_vrf_slice = PRE_CTS_TCL=$(CURDIR)/flow/vrf_slice/clock_tree.tcl \
+	POST_CTS_TCL=$(CURDIR)/flow/vrf_slice/post_cts.tcl
 
 # Repair at global route ran for over ten minutes without progress on both partitions, the
 # slice trading hold buffers against setup on its write register. Routing goes on without it,
@@ -42,7 +44,7 @@ route_settings = HOLD_SLACK_MARGIN=5 SKIP_INCREMENTAL_REPAIR=1 ENABLE_RESISTANCE
 .PHONY: $(addprefix cts-,$(PARTITIONS))
 $(addprefix cts-,$(PARTITIONS)): cts-%: place-%
 	$(file >build/$*/cts.settings,$(strip $(tree_settings) $(tree_settings_$*)))
-	$(call staged,build/$*/cts.odb,build/$*/placed.odb.hash $(tree_scripts) $(wildcard flow/$*/clock_tree.tcl) build/$*/cts.settings $(call sdc_input,$*),\
+	$(call staged,build/$*/cts.odb,build/$*/placed.odb.hash $(tree_scripts) $(wildcard flow/$*/clock_tree.tcl flow/$*/post_cts.tcl) build/$*/cts.settings $(call sdc_input,$*),\
 	  LEVEL_SDC=$(call sdc_input,$*) $(call orfs,$*) NUM_CORES=$(ROUTE_CORES_$*) $(tree_settings) $(tree_settings_$*) do-cts && \
 	  cp $(call results,$*)/4_cts.odb build/$*/cts.odb && \
 	  cp $(call results,$*)/4_cts.sdc build/$*/cts.sdc)
