@@ -374,3 +374,28 @@ record *Closure rebuild*.
      - The node stands half a slice pitch from the tap buffer where the run allows it, with the
        rest on the branch, as a slice's (*Nidd-VRF specification*, Clock tree).
      - ``make clock-report-nidd_vrf-CORNER``.
+   * - L27
+     - The slice's ECO route held at 533 violations, then at 318, through every reroute in its
+       session: its left violations, a DRT-1231 retry and its whole block. The tree's
+       non-default rule (double spacing) on 22 of the clock nets at the violations left them
+       no room among the kept wires, and a second detailed route in one session ended exactly
+       as the first, in a report identical byte for byte.
+     - high
+     - The ECO takes the rule off every clock net that it routes again, and keeps the wires of
+       those that keep it in a whole-block reroute. It routes once in its repair session and
+       finishes the route in new sessions, one routing pass each
+       (``flow/common/eco_route.tcl``). The slice's first new session routed clean in 25
+       minutes.
+     - ``make eco-vrf_slice`` and ``make eco-vrf_ctrl`` (run record *Third closure rebuild*,
+       ECO route in sessions of its own), sign-off's ``routing`` and ``drc`` checks.
+   * - L28
+     - The slice's operand outputs missed by 24.5 ps at SS after its third ECO and threshold
+       swap: the read pointer is clocked 26 ps after the register from which the operand
+       budget counts, on the ungated branch that the tree builder pads with delay buffers,
+       and its 396-load fanout takes 145 ps of buffers and wire.
+     - high
+     - The read pointer's four registers are clocked one level up their tree, about 50 ps
+       earlier (``flow/vrf_slice/post_cts.tcl``); the pointer's own inputs had 36 ps of setup
+       slack for it. A what-if on the ECO database read +25.2 ps on the operands.
+     - ``make eco-vrf_slice`` and ``make signoff-vrf_slice``: running at this record's landing
+       (run record *Third closure rebuild*, Slice read pointer clock).

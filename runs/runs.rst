@@ -369,3 +369,53 @@ sign-off command's figures with the built trees and extracted parasitics, and th
      - 0
      - 1,885
      - *Third closure rebuild*
+   * - third rebuild, ECO on 15ec13a, held at 533 route violations through the left-violation and whole-block reroutes
+     - ``vrf_slice``
+     - ECO, stopped
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - *Third closure rebuild*
+   * - ECO failed database, clock rule taken off 22 nets, 220 nets routed again in a new session (trial)
+     - ``vrf_slice``
+     - ECO route (trial)
+     - 
+     - 
+     - 
+     - 0
+     - 0 route violations
+     - 
+     - *Third closure rebuild*
+   * - third rebuild, ECO with the clock rule taken off, route held at 318 in one session (stopped)
+     - ``vrf_slice``
+     - ECO, stopped
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - *Third closure rebuild*
+   * - third rebuild, ECO route finished in a session of its own, sign-off after the swap
+     - ``vrf_slice``
+     - GDS, SIGNOFF OPEN
+     - -24.5
+     - -142.3
+     - +0.3
+     - 0
+     - 0
+     - 3,234
+     - *Third closure rebuild*
+   * - third rebuild, ECO in route sessions, sign-off after the swap (same figures as before)
+     - ``vrf_ctrl``
+     - GDS, SIGNOFF PASS
+     - +0.4
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 1,885
+     - *Third closure rebuild*

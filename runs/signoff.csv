@@ -26,15 +26,15 @@ vrf_ctrl,synth_cells,14315
 vrf_ctrl,timed_endpoints,8698
 vrf_ctrl,wire_length_um,78434.1
 vrf_slice,bench_dispatch_rate,0.851
-vrf_slice,cell_area_um2,3244.69
+vrf_slice,cell_area_um2,3233.8
 vrf_slice,core_area_um2,10287.6
 vrf_slice,die_area_um2,10749.5
 vrf_slice,excepted_endpoints,0
 vrf_slice,exceptions,4
-vrf_slice,hold_slack_ns,0.002964
+vrf_slice,hold_slack_ns,0.000294
 vrf_slice,period_ns,1
-vrf_slice,power_mw,69.9487
-vrf_slice,setup_slack_ns,-0.058321
+vrf_slice,power_mw,69.9105
+vrf_slice,setup_slack_ns,-0.024487
 vrf_slice,synth_cells,20968
 vrf_slice,timed_endpoints,16168
-vrf_slice,wire_length_um,186768
+vrf_slice,wire_length_um,186397

@@ -90,7 +90,8 @@ Partitions
 ----------
 
 Commands: ``make final-vrf_slice`` and ``make final-vrf_ctrl`` (files of 15ec13a for routing),
-``make eco-LEVEL`` and ``make signoff-LEVEL`` (files of 15ec13a).
+``make eco-LEVEL`` and ``make signoff-LEVEL``: control on the files of 15ec13a and again with
+the ECO's route sessions (next section), the slice with the route sessions.
 
 Both partitions were routed again from their tree databases of the second rebuild, whose
 inputs were unchanged, then repaired by the ECO stage with the swap, and judged whole. The
@@ -99,7 +100,8 @@ slice's first ECO stopped: after a DRT-1231 stop in its first route, retried, an
 scan input, outside the retry, and the stage ended with an error. Every ECO route now goes
 through the retry, and a route that has not cleared its violations by its 24th iteration goes
 to the left-violation reroute (15ec13a). Control's ECO was run again with those files and gave
-the same figures; the slice's was running again at the landing.
+the same figures. The slice's needed the route sessions of the next section; its column gives
+that run.
 
 .. list-table::
    :header-rows: 1
@@ -125,42 +127,81 @@ the same figures; the slice's was running again at the landing.
      - +12.2 ps setup, +5.0 ps hold; 4 slew buffers, 13 cells resized (10 to another flavour),
        76 hold buffers
    * - ECO route violations by pass
-     - 2,969, 318, DRT-1231; after the retry 3,363 and on (running at the landing)
+     - first session: 2,969, 318, DRT-1231; after the retry 3,363, 644, 562, 319, then 318 to
+       the 12th iteration. Second session: 4,281, 237, 105, 1, 0
      - 2,056, 201, 130, 21, 15, 15, 0
    * - ECO: routed and extracted
-     - 
+     - -55.0 ps setup (57 endpoints), -1.0 ps hold (1 endpoint)
      - -6.3 ps setup (``intake_pop``), +3.9 ps hold
    * - threshold swap
-     - 
+     - 24 swaps (the read pointer's registers, its fanout buffers and the queue head's OAI22
+       gates): -23.3 ps setup (15 endpoints), hold -0.0 ps in the ECO's two-corner timing
      - 1 swap (the BUFx6f on ``intake_pop``'s path, LVT to SLVT): +0.4 ps setup, +3.9 ps hold
    * - sign-off
-     - 
+     - SIGNOFF OPEN on ``slack`` only; the other 26 checks pass in both modes
      - SIGNOFF PASS, every check in both modes
    * - setup at SS and hold at FF, sign-off, func
-     - 
+     - -24.5 ps (``operand1[3]`` from ``read_pointer[0]``, 20 of 396 outputs, TNS -142.3 ps) and
+       +0.3 ps
      - +0.4 ps and +3.6 ps
    * - register clock latency at SS, TT and FF, sign-off
-     - 
+     - 346.5, 255.8 and 203.4 ps
      - 338.9, 248.4 and 197.8 ps
    * - register skew and clock-pin slew, sign-off
-     - 
+     - 46.5 ps and 32.5 ps
      - 37.2 ps and 23.9 ps
    * - hold buffers over cell area
-     - 
+     - 3.19%
      - 1.31%
    * - cell area and utilization
-     - 
+     - 3,233.8 um2
      - 1,885.1 um2, 69.8%
    * - static IR drop, sign-off (limit 1%)
-     - 
+     - 0.83% (VSS; VDD 0.47%)
      - 0.31%
    * - power at the sign-off corner
-     - 
+     - 69.9 mW
      - 5.92 mW
 
 Control's sign-off (``make signoff-vrf_ctrl``, 15ec13a with ``signoff/pending`` without its slack
-row) is the first SIGNOFF PASS of a level: 26 checks passed, none failed. Its routed picture is
-``runs/pictures/vrf_ctrl_third_routed.png``.
+row) is the first SIGNOFF PASS of a level: 26 checks passed, none failed. Run again with the
+ECO's route sessions, its ECO and sign-off gave the same figures. The routed pictures are
+``runs/pictures/vrf_ctrl_third_routed.png`` and ``runs/pictures/vrf_slice_third_routed.png``.
+
+The slice's worst path after the swap (sign-off's and the same in OpenSTA on the ECO's
+database): the read pointer's register is clocked at 401.9 ps, 26 ps after the register from
+which the operand budget counts (375.5 ps), on the ungated branch that the tree builder pads
+with six delay buffers to meet the gated ones. Its clock-to-output takes 70.4 ps, a BUFx6f
+35.4 ps, a BUFx24 with 58 loads 40.4 ps, the wire to the far OAI22 69.1 ps (209 ps slew at its
+pin), the OAI22 and AO221 of the queue head 80.0 ps and the output buffer 42.8 ps.
+
+ECO route in sessions of its own
+--------------------------------
+
+The slice's ECO on 15ec13a held at 533 violations through the left-violation reroute and the
+whole-block reroute. 133 of the 533 named clock nets, and all 22 clock nets at them carried
+the tree's non-default rule (double spacing; 56 of the slice's 428 clock nets have one). In a
+trial outside ``make`` on the stage's failed database, read in a new session, the rule was
+taken off those 22 nets and the 220 nets at the violations were routed again: 2,538, 261,
+175, 4, 1, 0 violations in about 30 minutes at 8 threads.
+
+The ECO then took the rule off every clock net that it routes again (``reroute`` in
+``flow/common/eco_procs.tcl``), and its whole-block reroute keeps the wires of the clock nets
+that keep the rule. Run so, the slice's ECO held at 318 violations through its first route,
+the route after a DRT-1231 retry and the route after its left violations (970 nets, 55 of them
+losing the rule), each ending in the same report, byte for byte; it was stopped in its
+whole-block reroute. A second detailed route in one session ended as the first, where the
+same kind of database read in a new session had routed clean.
+
+The ECO stage is therefore split: ``flow/common/eco.tcl`` repairs, legalizes and routes once
+(at most 12 iterations, since the ECO routes that converged did so in 5 to 7), and writes its
+database, its resolved constraints and the route's state; ``flow/common/eco_route.tcl`` then
+runs in new sessions, each with at most one routing pass (left violations, later the whole
+block, or antenna repair), until the route is clean, at most five sessions, and fills, writes
+and extracts the level. ``flow/common/eco_session.tcl`` and ``flow/common/eco_procs.tcl`` hold
+what both share. With this, the slice's first new session routed clean (table above, 25
+minutes at 8 threads), and control's ECO, clean in its first route, gave the same results as
+before.
 
 Trial top on the second rebuild's views
 ---------------------------------------
@@ -202,18 +243,35 @@ alone, through the partitions' abstracts, not sign-off's.
      - 1.31%
      - 
 
+Slice read pointer clock
+------------------------
+
+To close the slice's operand outputs at their cause, its read pointer's four registers move
+one level up their tree after it is built, from their leaf buffer's output to its input
+(``flow/vrf_slice/post_cts.tcl``, run ahead of the common tree script). On the ECO's database
+above, timed in OpenSTA with the moved pins on placement estimates, they were clocked at
+351.7 ps instead of 401.9 ps; the operands then passed by 25.2 ps, the pointer's own inputs
+(``dispatch_take`` through the enable) missed by 6.4 ps from +36.1 ps, which the tree step's
+repair and the ECO take on, and the worst hold slack of the block was 7.5 ps. Moving them two
+levels up (320.2 ps) gave the operands +61.6 ps but the pointer's inputs -40.6 ps and hold
+-24.3 ps. The slice was being built again from its tree stage with this change at the landing
+(``make eco-vrf_slice``); its first attempt stopped with EST-0104, since the moves bypass the
+parasitics estimator, and estimates are now made again after them.
+
 Top through make
 ----------------
 
-The partitions' new views change every stage of the top from its floorplan. Its build
-(``make eco-nidd_vrf``, then ``make signoff-nidd_vrf``) starts once the slice's ECO has ended, so
-at the landing the top had no database of this rebuild and no sign-off run, and the divider's
-moved node had not been measured.
+The partitions' new views change every stage of the top from its floorplan. Its build on the
+views of this record's partitions (``make eco-nidd_vrf``) started after the slice's ECO and was
+running at the landing; the slice's read-pointer change will change those views again. So the
+top has no database and no sign-off run of this rebuild, and the divider's moved node had not
+been measured.
 
 Open after this record
 ----------------------
 
-- The slice: its ECO with the retry on every route, its swap and its sign-off.
+- The slice: its build from the tree stage with the read pointer's clock moved, its ECO and
+  sign-off (-24.5 ps at SS before the change).
 - The top: its build on the new views, its ECO, sign-off, flat timing across the levels, the
   clock reports (the divider's tap) and the IR split.
 - Release 1.0 and the hand-off views, which wait for every level's final database.

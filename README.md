@@ -12,12 +12,14 @@ logic (`nidd_vrf`), with 32 macros.
 
 The design is **not signed off**. Control (`vrf_ctrl`) gives SIGNOFF PASS: in the third
 rebuild it was routed with the global router weighing each layer's resistance, repaired by the
-ECO stage, which now ends with a threshold swap on its extracted wires, and judged whole by the
-sign-off command in both modes (setup +0.4 ps at SS, hold +3.6 ps at FF). The slice's third
-build was still in its ECO at this commit, so its last sign-off is the second rebuild's SIGNOFF
-OPEN on setup (-58.3 ps on its operand outputs); routed with the weighting it started its ECO
-at -50.3 ps instead of -69.3 ps, and the swap took the second rebuild's database to -16.7 ps.
-The top has no sign-off run yet: its build on the new views waits for the slice. A trial top on
+ECO stage, which ends with a threshold swap on its extracted wires, and judged whole by the
+sign-off command in both modes (setup +0.4 ps at SS, hold +3.6 ps at FF). The slice
+(`vrf_slice`) gives SIGNOFF OPEN on setup alone: -24.5 ps at SS on 20 of its 396 operand
+outputs (third rebuild, commit 2004c5e, whose ECO finishes its route in sessions of its own);
+every other check passes. Its read pointer launches 26 ps late on the tree's padded branch, and
+the slice was being built again at this commit with that pointer clocked one level up the tree
+(dbffe3d). The top has no sign-off run yet: its build on the new views was running at this
+commit, and the slice's change will change those views again. A trial top on
 the second rebuild's views, routed with the weighting, closed its own setup and hold in the ECO
 (+3.5 and +0.5 ps, 17 hold buffers instead of 275), where the second rebuild's top missed by
 179.3 ps in flat timing on its dispatch outputs. Every open item is listed in `signoff/pending`
@@ -42,17 +44,17 @@ that gave it and the commit it was run on. Sign-off figures come from
 | Conflict-free stream | 1 per cycle, at most 9 cycles | 1 per cycle, 6 to 7 cycles | bench `+test=stream` | 048dee1 |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | sign-off `coverage` | slice 9344b6f, control c2a9307 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | top 29 and 20; slice and control pass the sign-off `mutants` check | sign-off `mutants` | 7208048 |
-| Setup at SS, sign-off | WNS 0 | control +0.4 ps (third rebuild); slice -58.3 ps (operand outputs, second rebuild); top -172.7 ps at the first layout, +3.5 ps in the trial top's own ECO timing | `runs/third_rebuild.rst`, `runs/second_rebuild.rst`, `runs/first_layout.rst` | 15ec13a, a9c6806, 0df7d59 |
-| Hold at FF, sign-off | WNS 0 | control +3.6 ps (third rebuild); slice +3.0 ps (second rebuild); top -26.5 ps at the first layout, +0.5 ps in the trial top's own ECO timing | `runs/third_rebuild.rst`, `runs/second_rebuild.rst`, `runs/first_layout.rst` | 15ec13a, a9c6806, 0df7d59 |
+| Setup at SS, sign-off | WNS 0 | control +0.4 ps (third rebuild); slice -24.5 ps (operand outputs, third rebuild); top -172.7 ps at the first layout, +3.5 ps in the trial top's own ECO timing | `runs/third_rebuild.rst`, `runs/first_layout.rst` | 15ec13a and 2004c5e, 2004c5e, 0df7d59 |
+| Hold at FF, sign-off | WNS 0 | control +3.6 ps (third rebuild); slice +0.3 ps (third rebuild); top -26.5 ps at the first layout, +0.5 ps in the trial top's own ECO timing | `runs/third_rebuild.rst`, `runs/first_layout.rst` | 15ec13a and 2004c5e, 2004c5e, 0df7d59 |
 | Flat timing with parasitics | met at SS and FF | top before its ECO: setup -179.3 ps at SS (the top's `dsp_opcode` outputs), hold -15.2 ps at FF; grant and select paths +188.1 ps or more | `runs/second_rebuild.rst` | c8dee2e |
 | Insertion delay | 600 ps (`clk`), 700 ps (`axi_clk`) | top before its ECO: latest `clk` register 545.8 ps flat and 589.4 ps in the top's clock report, `axi_clk` 527.3 ps flat | `runs/second_rebuild.rst` | c8dee2e |
-| Skew | 100 ps, flat across levels | second rebuild's top before its ECO: 91.0 ps at SS, 59.7 ps at FF; slice 58.2 ps alone (second rebuild), control 37.2 ps alone (third rebuild) | `runs/second_rebuild.rst`, `runs/third_rebuild.rst` | c8dee2e, a9c6806, 15ec13a |
+| Skew | 100 ps, flat across levels | second rebuild's top before its ECO: 91.0 ps at SS, 59.7 ps at FF; slice 46.5 ps alone, control 37.2 ps alone (third rebuild) | `runs/second_rebuild.rst`, `runs/third_rebuild.rst` | c8dee2e, 2004c5e, 15ec13a |
 | Tap arrivals of the H-tree | within 25 ps | top before its ECO, routed: 28.0 ps at SS and 17.6 ps at FF, the divider late; the other seven taps within 9.4 ps at SS | `runs/second_rebuild.rst` | c8dee2e |
 | `wclk` early at FF | at least 50 ps | 59.5 to 86.4 ps | `make clock-report-vrf_slice-fast` | d641d6e |
-| Hold buffers | under 10% of cell area | slice 3.46% (second rebuild), control 1.31% (third rebuild) | `runs/second_rebuild.rst`, `runs/third_rebuild.rst` | a9c6806, 15ec13a |
-| Clock-pin slew at TT, sign-off | 60 ps | slice 49.6 ps (second rebuild), control 23.9 ps (third rebuild) | `runs/second_rebuild.rst`, `runs/third_rebuild.rst` | a9c6806, 15ec13a |
-| Static IR drop, sign-off | 1% partitions, 2% top | slice 0.83% (second rebuild), control 0.31% (third rebuild); top trial 1.55% (own analysis), 27.1% at the first layout | `runs/second_rebuild.rst`, `runs/third_rebuild.rst`, `runs/closure.rst` | a9c6806, 15ec13a, 9344b6f |
-| Router violations and DRC | none | 0 and DRC clean in both partitions after the ECO (second rebuild), and in control's third rebuild | `runs/second_rebuild.rst`, `runs/third_rebuild.rst` | a9c6806, 15ec13a |
+| Hold buffers | under 10% of cell area | slice 3.19%, control 1.31% (third rebuild) | `runs/third_rebuild.rst` | 2004c5e, 15ec13a |
+| Clock-pin slew at TT, sign-off | 60 ps | slice 32.5 ps, control 23.9 ps (third rebuild) | `runs/third_rebuild.rst` | 2004c5e, 15ec13a |
+| Static IR drop, sign-off | 1% partitions, 2% top | slice 0.83%, control 0.31% (third rebuild); top trial 1.55% (own analysis), 27.1% at the first layout | `runs/third_rebuild.rst`, `runs/closure.rst` | 2004c5e, 15ec13a, 9344b6f |
+| Router violations and DRC | none | 0 and DRC clean in both partitions after the ECO (third rebuild) | `runs/third_rebuild.rst` | 2004c5e, 15ec13a |
 | Cells as placed (4 slices, control, top) | about 106,000 and 32 macros | 102,762 and 32 macros | `runs/first_synthesis.rst` | 4069b4d |
 | Utilization | 48% slice, 62% control at the start | 48% and 62% at the floorplan, 54.7% and 69.5% routed | `runs/closure.rst` | 4db1593, d641d6e |
 | Die | near 2:1, at most 53,500 um2 | 322.272 x 164.16 um, 1.96:1, 52,904 um2 | `runs/die_outline.rst` | be8d9b5 |
