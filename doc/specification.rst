@@ -271,9 +271,10 @@ therefore 313 ps at SS and 201 ps at FF, 49 and 9 ps lower. The H-tree takes abo
 slow corner, so the registers' mean arrival is about 510 ps at SS, under the insertion limit of
 600 ps (700 ps on ``axi_clk``), and the skew is to stay under 100 ps flat.
 
-Inside the slice, the dispatch queue's read pointer is clocked one level up its branch of the
-tree, about 50 ps before the registers beside it, because it selects the queue head on the path
-to the operand outputs, while its own inputs have slack to spare.
+Inside the slice, the dispatch queue's read pointer has a clock buffer of its own, fed from two
+levels up its branch of the tree, so that it is clocked about 30 ps before the registers beside
+it: it selects the queue head on the path to the operand outputs, while its own inputs have
+slack to spare.
 
 The macros need 50 ps of hold on their write pins (55 ps with the derate of the typical-only view,
 plus 10 ps of uncertainty). Each macro's ``wclk`` is therefore taken early, by at least 50 ps at
