@@ -394,8 +394,9 @@ record *Closure rebuild*.
        budget counts, on the ungated branch that the tree builder pads with delay buffers,
        and its 396-load fanout takes 145 ps of buffers and wire.
      - high
-     - The read pointer's four registers are clocked one level up their tree, about 50 ps
-       earlier (``flow/vrf_slice/post_cts.tcl``); the pointer's own inputs had 36 ps of setup
-       slack for it. A what-if on the ECO database read +25.2 ps on the operands.
+     - The read pointer's four registers get a clock buffer of their own, fed from two levels
+       up their tree (``flow/vrf_slice/post_cts.tcl``), which clocks them about 30 ps earlier;
+       the pointer's own inputs had 36 ps of setup slack for it. A what-if on the ECO database,
+       with placement estimates on both sides, moved the operands' slack by +39 ps.
      - ``make eco-vrf_slice`` and ``make signoff-vrf_slice``: running at this record's landing
        (run record *Third closure rebuild*, Slice read pointer clock).

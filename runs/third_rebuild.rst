@@ -246,17 +246,21 @@ alone, through the partitions' abstracts, not sign-off's.
 Slice read pointer clock
 ------------------------
 
-To close the slice's operand outputs at their cause, its read pointer's four registers move
-one level up their tree after it is built, from their leaf buffer's output to its input
-(``flow/vrf_slice/post_cts.tcl``, run ahead of the common tree script). On the ECO's database
-above, timed in OpenSTA with the moved pins on placement estimates, they were clocked at
-351.7 ps instead of 401.9 ps; the operands then passed by 25.2 ps, the pointer's own inputs
-(``dispatch_take`` through the enable) missed by 6.4 ps from +36.1 ps, which the tree step's
-repair and the ECO take on, and the worst hold slack of the block was 7.5 ps. Moving them two
-levels up (320.2 ps) gave the operands +61.6 ps but the pointer's inputs -40.6 ps and hold
--24.3 ps. The slice was being built again from its tree stage with this change at the landing
-(``make eco-vrf_slice``); its first attempt stopped with EST-0104, since the moves bypass the
-parasitics estimator, and estimates are now made again after them.
+To close the slice's operand outputs at their cause, its read pointer's four registers get a
+clock buffer of their own at their centre, fed from the net two levels above their leaf net
+(``flow/vrf_slice/post_cts.tcl``, run ahead of the common tree script). Timed in OpenSTA on the
+ECO's database above, with placement estimates for every net on both sides of the comparison,
+the registers were clocked at 384.6 ps instead of 416.3 ps, and the operands' slack went from
++11.4 to +50.6 ps (the estimates read this path 36 ps better than the extraction); the
+pointer's own inputs (``dispatch_take`` through the enable) went to -0.8 ps, which the tree
+step's repair and the ECO take on, and the worst hold slack of the block to 5.4 ps.
+
+Two versions came first. Moving the registers one level up without a buffer of their own
+(commit dbffe3d) stopped the tree step with EST-0104, since the moves bypass the parasitics
+estimator; estimates are now made again after the edit. Run again, the common far-sink rule
+gave the moved registers a buffer on the upper net, so they would have been clocked only about
+20 ps earlier, and that build was stopped in its route. The slice was being built again from its
+tree stage with the buffer of its own at the landing (``make eco-vrf_slice``).
 
 Top through make
 ----------------

@@ -17,8 +17,8 @@ sign-off command in both modes (setup +0.4 ps at SS, hold +3.6 ps at FF). The sl
 (`vrf_slice`) gives SIGNOFF OPEN on setup alone: -24.5 ps at SS on 20 of its 396 operand
 outputs (third rebuild, commit 2004c5e, whose ECO finishes its route in sessions of its own);
 every other check passes. Its read pointer launches 26 ps late on the tree's padded branch, and
-the slice was being built again at this commit with that pointer clocked one level up the tree
-(dbffe3d). The top has no sign-off run yet: its build on the new views was running at this
+the slice was being built again at this commit with that pointer clocked about 30 ps earlier
+from a clock buffer of its own. The top has no sign-off run yet: its build on the new views was running at this
 commit, and the slice's change will change those views again. A trial top on
 the second rebuild's views, routed with the weighting, closed its own setup and hold in the ECO
 (+3.5 and +0.5 ps, 17 hold buffers instead of 275), where the second rebuild's top missed by
