@@ -260,7 +260,9 @@ Two versions came first. Moving the registers one level up without a buffer of t
 estimator; estimates are now made again after the edit. Run again, the common far-sink rule
 gave the moved registers a buffer on the upper net, so they would have been clocked only about
 20 ps earlier, and that build was stopped in its route. The slice was being built again from its
-tree stage with the buffer of its own at the landing (``make eco-vrf_slice``).
+tree stage with the buffer of its own at the landing (``make eco-vrf_slice``); its tree step's
+repair ended at -2.65 ps setup (TNS -7.2 ps) and +3.3 ps hold on placement estimates, and its
+route, ECO and sign-off were still to come.
 
 Top through make
 ----------------
