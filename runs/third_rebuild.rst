@@ -261,17 +261,25 @@ estimator; estimates are now made again after the edit. Run again, the common fa
 gave the moved registers a buffer on the upper net, so they would have been clocked only about
 20 ps earlier, and that build was stopped in its route. The slice was being built again from its
 tree stage with the buffer of its own at the landing (``make eco-vrf_slice``); its tree step's
-repair ended at -2.65 ps setup (TNS -7.2 ps) and +3.3 ps hold on placement estimates, and its
-route, ECO and sign-off were still to come.
+repair ended at -2.65 ps setup (TNS -7.2 ps) and +3.3 ps hold on placement estimates. It routed
+clean (5,140, 738, then 481, 18, 0 violations), and its ECO read it as routed at -33.1 ps setup
+on ``operand1[3]`` (32 endpoints, TNS -503.2 ps) and -7.4 ps hold (4 endpoints), against
+-50.3 ps (82 endpoints, TNS -1,400.9 ps) and -18.1 ps without the buffer. Its ECO's repair,
+route and swap, and its sign-off, were still running at the landing.
 
 Top through make
 ----------------
 
 The partitions' new views change every stage of the top from its floorplan. Its build on the
-views of this record's partitions (``make eco-nidd_vrf``) started after the slice's ECO and was
-running at the landing; the slice's read-pointer change will change those views again. So the
-top has no database and no sign-off run of this rebuild, and the divider's moved node had not
-been measured.
+views of this record's partitions (``make eco-nidd_vrf``) started after the slice's ECO, routed
+clean (1,802, 224, 90 violations and on to 0) and reached its ECO, which read it as routed at
+-82.1 ps setup on ``dsp_dst_row[4]`` (18 endpoints, TNS -580.5 ps; the trial top had -45.1 ps),
+-15.4 ps hold (33 endpoints, the dispatch station's scan enables) and 69 slew violations, and
+after its repair, on placement estimates for the changed nets, +10.5 ps and +5.0 ps with 229
+cells changed and hold buffers at 3.24% of cell area. Its ECO route was running at the landing.
+The slice's read-pointer change will change the top's views again, so the top must be built once
+more from its floorplan. So the top has no sign-off run of this rebuild, and the divider's moved
+node had not been measured.
 
 Open after this record
 ----------------------
