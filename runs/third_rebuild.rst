@@ -272,7 +272,7 @@ Top through make
 
 The partitions' new views change every stage of the top from its floorplan. Its build on the
 views of this record's partitions (``make eco-nidd_vrf``) started after the slice's ECO, routed
-clean (1,802, 224, 90 violations and on to 0) and reached its ECO, which read it as routed at
+clean (1,802, 224, 90, 8, 7, 0 violations) and reached its ECO, which read it as routed at
 -82.1 ps setup on ``dsp_dst_row[4]`` (18 endpoints, TNS -580.5 ps; the trial top had -45.1 ps),
 -15.4 ps hold (33 endpoints, the dispatch station's scan enables) and 69 slew violations, and
 after its repair, on placement estimates for the changed nets, +10.5 ps and +5.0 ps with 229
