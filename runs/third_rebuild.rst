@@ -276,7 +276,10 @@ clean (1,802, 224, 90, 8, 7, 0 violations) and reached its ECO, which read it as
 -82.1 ps setup on ``dsp_dst_row[4]`` (18 endpoints, TNS -580.5 ps; the trial top had -45.1 ps),
 -15.4 ps hold (33 endpoints, the dispatch station's scan enables) and 69 slew violations, and
 after its repair, on placement estimates for the changed nets, +10.5 ps and +5.0 ps with 229
-cells changed and hold buffers at 3.24% of cell area. Its ECO route was running at the landing.
+cells changed and hold buffers at 3.24% of cell area. Its ECO routed clean in its first
+session (985, 109, 80, 12, 12, 0 violations) and read -57.2 ps setup (6 endpoints), +3.4 ps
+hold and 3 slew violations on its own extraction; 13 threshold swaps took setup to +3.2 ps,
+hold unchanged, in the ECO's own timing of the top alone through the partitions' abstracts.
 The slice's read-pointer change will change the top's views again, so the top must be built once
 more from its floorplan. So the top has no sign-off run of this rebuild, and the divider's moved
 node had not been measured.
