@@ -280,6 +280,11 @@ cells changed and hold buffers at 3.24% of cell area. Its ECO routed clean in it
 session (985, 109, 80, 12, 12, 0 violations) and read -57.2 ps setup (6 endpoints), +3.4 ps
 hold and 3 slew violations on its own extraction; 13 threshold swaps took setup to +3.2 ps,
 hold unchanged, in the ECO's own timing of the top alone through the partitions' abstracts.
+``make flat-timing`` on that top's ECO database, with control's and the slice's databases of
+their sign-off runs above (the slice before its read-pointer change), read in func mode at SS:
+setup WNS -21.1 ps (TNS -57.6 ps), hold +19.5 ps, register paths between the levels +16.6 ps
+or more, flat skew 68.7 ps with ``clk`` insertion from 477.9 to 546.6 ps (mean 509.4 ps), and
+``axi_clk`` 493.8 to 496.8 ps. The FF and shift runs were still going at the landing.
 The slice's read-pointer change will change the top's views again, so the top must be built once
 more from its floorplan. So the top has no sign-off run of this rebuild, and the divider's moved
 node had not been measured.

@@ -46,9 +46,9 @@ that gave it and the commit it was run on. Sign-off figures come from
 | Mutants caught | 26 of 30, 14 of 20 in control logic | top 29 and 20; slice and control pass the sign-off `mutants` check | sign-off `mutants` | 7208048 |
 | Setup at SS, sign-off | WNS 0 | control +0.4 ps (third rebuild); slice -24.5 ps (operand outputs, third rebuild); top -172.7 ps at the first layout, +3.5 ps in the trial top's own ECO timing | `runs/third_rebuild.rst`, `runs/first_layout.rst` | 15ec13a and 2004c5e, 2004c5e, 0df7d59 |
 | Hold at FF, sign-off | WNS 0 | control +3.6 ps (third rebuild); slice +0.3 ps (third rebuild); top -26.5 ps at the first layout, +0.5 ps in the trial top's own ECO timing | `runs/third_rebuild.rst`, `runs/first_layout.rst` | 15ec13a and 2004c5e, 2004c5e, 0df7d59 |
-| Flat timing with parasitics | met at SS and FF | top before its ECO: setup -179.3 ps at SS (the top's `dsp_opcode` outputs), hold -15.2 ps at FF; grant and select paths +188.1 ps or more | `runs/second_rebuild.rst` | c8dee2e |
+| Flat timing with parasitics | met at SS and FF | third rebuild's first top after its ECO, with the slice before its read-pointer change, func at SS: setup -21.1 ps (TNS -57.6 ps), hold +19.5 ps; grant and select paths +249.1 ps or more; FF and shift not yet read | `runs/third_rebuild.rst` | 2004c5e |
 | Insertion delay | 600 ps (`clk`), 700 ps (`axi_clk`) | top before its ECO: latest `clk` register 545.8 ps flat and 589.4 ps in the top's clock report, `axi_clk` 527.3 ps flat | `runs/second_rebuild.rst` | c8dee2e |
-| Skew | 100 ps, flat across levels | second rebuild's top before its ECO: 91.0 ps at SS, 59.7 ps at FF; slice 46.5 ps alone, control 37.2 ps alone (third rebuild) | `runs/second_rebuild.rst`, `runs/third_rebuild.rst` | c8dee2e, 2004c5e, 15ec13a |
+| Skew | 100 ps, flat across levels | third rebuild's first top after its ECO: 68.7 ps at SS (`clk` insertion 477.9 to 546.6 ps, `axi_clk` 3.0 ps); second rebuild's top: 59.7 ps at FF; slice 46.5 ps alone, control 37.2 ps alone (third rebuild) | `runs/second_rebuild.rst`, `runs/third_rebuild.rst` | c8dee2e, 2004c5e, 15ec13a |
 | Tap arrivals of the H-tree | within 25 ps | top before its ECO, routed: 28.0 ps at SS and 17.6 ps at FF, the divider late; the other seven taps within 9.4 ps at SS | `runs/second_rebuild.rst` | c8dee2e |
 | `wclk` early at FF | at least 50 ps | 59.5 to 86.4 ps | `make clock-report-vrf_slice-fast` | d641d6e |
 | Hold buffers | under 10% of cell area | slice 3.19%, control 1.31% (third rebuild) | `runs/third_rebuild.rst` | 2004c5e, 15ec13a |
