@@ -186,13 +186,41 @@ signoff-nidd_vrf: eco-nidd_vrf
 power-sources: floorplan-nidd_vrf
 	cp build/nidd_vrf/power_sources.toml signoff/nidd_vrf.power.toml
 
-SIGNOFF_STEPS := $(addprefix signoff-,$(PARTITIONS)) signoff-nidd_vrf \
+SIGNOFF_LEVEL_STEPS := $(addprefix signoff-,$(PARTITIONS)) signoff-nidd_vrf
+SIGNOFF_REPORT_STEPS := \
   $(foreach level,$(LEVELS),$(addprefix clock-report-$(level)-,slow typical fast) layout-report-$(level)) \
   flat-timing ir-split test-clock-report test-flat-timing $(addprefix scan-final-,$(LEVELS)) xcheck coverage
+SIGNOFF_STEPS := $(SIGNOFF_LEVEL_STEPS) $(SIGNOFF_REPORT_STEPS)
+# Steps that would build the top again; they are not tried once its build has failed.
+SIGNOFF_TOP_BUILDS := signoff-nidd_vrf scan-final-nidd_vrf test-clock-report
 
+# The two partitions are built side by side (each stage at its own fixed thread count), and
+# their sign-off runs, one after the other, go on beside the top's build. If a partition's
+# build fails, the steps run one by one instead, so that no stage is built by two makes at once.
+# Each step is attempted, and the target fails at the end if any failed.
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	@failed=""; mkdir -p build/logs; \
+	if $(MAKE) --no-print-directory -k -j2 $(addprefix eco-,$(PARTITIONS)); then \
+	  ( for level in $(PARTITIONS); do \
+	      status=0; \
+	      $(MAKE) --no-print-directory signoff-$$level > build/logs/signoff-$$level.log 2>&1 || status=$$?; \
+	      echo $$status > build/logs/signoff-$$level.status; \
+	    done ) & partitions=$$!; \
+	  steps="signoff-nidd_vrf $(SIGNOFF_REPORT_STEPS)"; \
+	  if ! $(MAKE) --no-print-directory eco-nidd_vrf; then \
+	    failed="$$failed eco-nidd_vrf $(SIGNOFF_TOP_BUILDS)"; \
+	    steps="$(filter-out $(SIGNOFF_TOP_BUILDS),$(SIGNOFF_REPORT_STEPS))"; \
+	  fi; \
+	  wait $$partitions; \
+	  for level in $(PARTITIONS); do \
+	    cat build/logs/signoff-$$level.log; \
+	    [ "$$(cat build/logs/signoff-$$level.status)" = 0 ] || failed="$$failed signoff-$$level"; \
+	  done; \
+	else \
+	  failed="$$failed partition-layouts"; \
+	  steps="$(SIGNOFF_STEPS)"; \
+	fi; \
+	for step in $$steps; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
