@@ -1,13 +1,19 @@
 # DIVIDED CLOCKS IN THE ECO'S TWO-CORNER SESSION
 # With both corners loaded, the divided clocks take their early source latency from the fast
 # corner and their late one from the slow corner, which puts up to 260 ps of false misses on
-# setup between clk and the AXI clocks, and hides hold misses from axi_clk to clk. The ECO
-# therefore leaves setup between them and hold into clk to sign-off, which times one corner at
-# a time. Hold from clk into axi_clk stays: the mixed latency makes it look harder than it is,
+# setup between clk and the AXI clocks. The ECO therefore leaves setup between them to
+# sign-off, which times one corner at a time.
+# Hold from axi_clk into clk is repaired here. It had been left to sign-off too, and flat
+# timing at FF of the third rebuild's first top then read -3.0 ps on the clock divider's
+# axi_quiet_seen from axi_awready, which no stage repairs. On that database a two-corner session
+# read the same path at -8.9 ps: the same launch and capture clocks, without the 5.9 ps of
+# reconvergence credit. So the repair errs on the safe side. Hold from the forwarded axi_aclk
+# (the AXI input ports) into clk stays with sign-off.
+# Hold from clk into axi_clk stays too: the mixed latency makes it look harder than it is,
 # so its repair (the scan chain's one hop from clk to axi_clk) errs on the safe side.
 set_false_path -setup -from [get_clocks clk] -to [get_clocks {axi_clk axi_aclk}]
 set_false_path -setup -from [get_clocks {axi_clk axi_aclk}] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks {axi_clk axi_aclk}] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks axi_aclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks axi_aclk] -to [get_clocks axi_clk]
 set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks axi_aclk]
 # The mixed latency also put hold misses of up to 81.5 ps at FF on the AXI read-data registers'
