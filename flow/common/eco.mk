@@ -45,11 +45,15 @@ define eco_run
 	grep "^SWAP \|^Swap " $(ECO_BUILD)/$(1)/eco/vt_swap.log
 endef
 
+# A level's own ECO settings: the slice pads hold endpoints short of 5 ps after the repair,
+# since its route takes a few ps from the macro read addresses (eco.tcl, HOLD LEFTOVERS).
+eco_settings_vrf_slice := ECO_HOLD_PAD_SLACK=5
+
 .PHONY: $(addprefix eco-,$(LEVELS))
 $(addprefix eco-,$(PARTITIONS)): eco-%: final-%
 	$(call staged,$(ECO_BUILD)/$*/eco/final.odb,$(ECO_SOURCE)/$*/final.odb.hash flow/common/eco.tcl $(eco_scripts) flow/common/vt_swap.tcl \
 	  flow/common/eco.mk $(call sdc_input,$*),\
-	  $(call eco_run,$*,$(route_settings)))
+	  $(call eco_run,$*,$(route_settings) $(eco_settings_$*)))
 
 # The top is repaired against the views of its repaired partitions, and its GDS takes in
 # their repaired layouts.

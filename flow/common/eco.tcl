@@ -118,11 +118,25 @@ repair_timing -hold -hold_margin 5 -verbose
 # read addresses, whose nets each reach several macros, kept -17.4 ps with 60 ps or more of
 # setup slack. Each endpoint still short of hold gets a buffer of its own in front of its
 # pin, one a round, while its setup slack stays over 30 ps (a BUFx2 takes about 20 ps at SS).
+# "Short" is below 0 ps, and on a macro pin below ECO_HOLD_PAD_SLACK (ps, 0 unless the level's
+# make settings give it): macro pins sit on long nets that reach several macros, whose routes
+# move their hold the most. The slice's repair stopped at +0.8 ps on placement estimates in the
+# rebuild of commit 71fe5ee, and its route took two macro read addresses to -1.8 ps at FF in
+# sign-off, while 122 endpoints, mostly scan inputs, stood between 0 and 5 ps at FF.
+set hold_pad_slack 0
+if {[env_var_exists_and_non_empty ECO_HOLD_PAD_SLACK]} {
+  set hold_pad_slack $::env(ECO_HOLD_PAD_SLACK)
+}
 proc hold_endpoints {} {
   set pins {}
   foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-                  -slack_max 0] {
-    lappend pins [get_property $path endpoint]
+                  -slack_max [expr {max(0, $::hold_pad_slack)}]] {
+    set pin [get_property $path endpoint]
+    if {[get_property $path slack] <= 0} {
+      lappend pins $pin
+    } elseif {![catch {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} block_pin] && $block_pin} {
+      lappend pins $pin
+    }
   }
   return $pins
 }

@@ -12,6 +12,18 @@
 # ps earlier. On the third rebuild's ECO database, clocked 50 ps earlier (placement estimates
 # for the moved pins), the operands passed by 25.2 ps, the pointer's inputs missed by 6.4 ps,
 # which the tree step's repair takes on, and the worst hold slack of the block was 7.5 ps.
+#
+# UNGATED BRANCH
+# The tree builder pads the ungated branch with a chain of delay buffers to meet the gated
+# branches. In the sign-off of the rebuild with the pointer's own buffer (commit 71fe5ee), its
+# registers arrived up to 53.9 ps after the mean of the port registers at SS, against the 50 ps
+# port-skew limit (tag_collector, 30 of 1,728 port registers over); the sign-off on 2004c5e,
+# with another draw of that chain, had read 34.6 ps. The last delay buffer of the chain, which
+# drives the branch's root buffer alone and took 37.8 ps at SS, is therefore taken out, which
+# clocks the ungated registers about 38 ps earlier. The pointer's own buffer is then fed from
+# the net one level above the pointer's leaf net instead of two, which adds that level's
+# buffer back on its path and keeps the pointer about where it was.
+#
 # Then the common steps run.
 set pointer_block [ord::get_db_block]
 set pointer_master BUFx12_ASAP7_75t_R
@@ -40,13 +52,41 @@ if {[llength $pointer_pins] != 4} {
   error "Expected the 4 read pointer registers, found [llength $pointer_pins]."
 }
 set feed_net [[lindex $pointer_pins 0] getNet]
+set branch_buffers {}
 foreach level {1 2} {
   set driver [pointer_net_driver $feed_net]
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
     error "The read pointer's clock has no buffer $level levels up, at [$feed_net getName]."
   }
+  lappend branch_buffers $driver
   set feed_net [[$driver findITerm A] getNet]
 }
+# The net two levels up is the ungated branch's root net; its driver is the root buffer.
+set branch_root [pointer_net_driver $feed_net]
+if {$branch_root eq "" || ![string match BUF* [[$branch_root getMaster] getName]]} {
+  error "The ungated branch's root net [$feed_net getName] has no buffer."
+}
+# The pointer's buffer takes the net one level above its leaf net.
+set feed_net [[[lindex $branch_buffers 0] findITerm A] getNet]
+
+# The delay buffer in front of the ungated branch's root buffer, which must drive it alone.
+set root_input [$branch_root findITerm A]
+set delay_buffer [pointer_net_driver [$root_input getNet]]
+if {$delay_buffer eq "" || ![string match delaybuf* [$delay_buffer getName]]} {
+  error "The ungated branch's root [$branch_root getName] is not driven by a delay buffer."
+}
+set delay_net [$root_input getNet]
+set delay_sinks [llength [$delay_net getITerms]]
+if {$delay_sinks != 2 || [llength [$delay_net getBTerms]] != 0} {
+  error "The delay buffer [$delay_buffer getName] drives more than the ungated branch's root."
+}
+set chain_net [[$delay_buffer findITerm A] getNet]
+$root_input disconnect
+$root_input connect $chain_net
+puts "Ungated branch root [$branch_root getName] fed from [$chain_net getName];\
+  delay buffer [$delay_buffer getName] taken out"
+odb::dbInst_destroy $delay_buffer
+odb::dbNet_destroy $delay_net
 set pointer_buffer [odb::dbInst_create $pointer_block [[ord::get_db] findMaster $pointer_master] clock_read_pointer]
 $pointer_buffer setLocation $pointer_x $pointer_y
 $pointer_buffer setPlacementStatus PLACED
