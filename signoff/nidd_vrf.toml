@@ -64,6 +64,13 @@ from = ["rst_n", "rst_axi_n"]
 modes = ["func"]
 reason = "outside reset pins, asserted asynchronously into the preset of each domain's vrf_sync chain and released through it"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_ctrl.scan_in", "u_slice_*.scan_in"]
+modes = ["func"]
+reason = "scan chain inputs, which the func constraints take as asynchronous (a false path from scan_in): in func scan_en is held low, so each partition's scan_in reaches only the unselected input of its first scan flip-flop and carries nothing; flat timing, which reads the partitions' netlists, finds no path from a scan input to a register under func's case analysis, and shift mode times them as data at its 10 ns period"
+
 [files]
 synth = "build/nidd_vrf/synth.v"
 odb = "build/nidd_vrf/eco/final.odb"

@@ -3,7 +3,9 @@
 # top_route_settings, partition_gds and top_views from the top's route.mk and rules.mk.
 # The stage repairs a routed level in an ORFS variant of its own (eco): eco.tcl repairs and
 # routes, eco_route.tcl finishes the route in sessions of its own and extracts, vt_swap.tcl
-# swaps thresholds, and the variant streams the GDS. The results go to build/LEVEL/eco.
+# swaps thresholds, and the variant streams the GDS. The results go to build/LEVEL/eco. If the
+# pass leaves a miss, a second pass (variant eco2, logs in build/LEVEL/eco/second) repairs its
+# result once more.
 # ECO_SOURCE and ECO_BUILD move its input and its results, for trial runs on other databases.
 ECO_SOURCE ?= build
 ECO_BUILD ?= build
@@ -13,36 +15,66 @@ ECO_BUILD ?= build
 eco_files = odb gds v sdc spef
 eco_scripts = flow/common/eco_session.tcl flow/common/eco_procs.tcl flow/common/eco_route.tcl
 
-# $(1) level, $(2) further ORFS settings
-define eco_run
+# One pass: $(1) level, $(2) further ORFS settings, $(3) ORFS variant, $(4) the routed database
+# and $(5) its parasitics, $(6) the folder for the logs and results.
+define eco_pass
 	work=$(abspath $(ECO_BUILD))/$(1)/orfs && \
-	results=$$work/results/asap7/$(1)/eco && \
-	mkdir -p $(ECO_BUILD)/$(1)/eco && \
-	$(call orfs,$(1)) WORK_HOME=$$work FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES_$(1)) $(2) \
-	  ECO_INPUT=$(abspath $(ECO_SOURCE))/$(1)/final.odb ECO_SPEF=$(abspath $(ECO_SOURCE))/$(1)/final.spef \
+	results=$$work/results/asap7/$(1)/$(3) && \
+	mkdir -p $(6) && \
+	$(call orfs,$(1)) WORK_HOME=$$work FLOW_VARIANT=$(3) NUM_CORES=$(ROUTE_CORES_$(1)) $(2) \
+	  ECO_INPUT=$(abspath $(4)) ECO_SPEF=$(abspath $(5)) \
 	  LEVEL_SDC=$(call sdc_input,$(1)) \
-	  run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco > $(ECO_BUILD)/$(1)/eco/eco.log 2>&1 && \
+	  run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco > $(6)/eco.log 2>&1 && \
 	for pass in 1 2 3 4 5; do \
 	  grep -q '^finished' $$results/eco_route_state && break; \
-	  $(call orfs,$(1)) WORK_HOME=$$work FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES_$(1)) $(2) \
-	    ECO_SPEF=$(abspath $(ECO_SOURCE))/$(1)/final.spef LEVEL_SDC=$(call sdc_input,$(1)) \
+	  $(call orfs,$(1)) WORK_HOME=$$work FLOW_VARIANT=$(3) NUM_CORES=$(ROUTE_CORES_$(1)) $(2) \
+	    ECO_SPEF=$(abspath $(5)) LEVEL_SDC=$(call sdc_input,$(1)) \
 	    run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_$$pass \
-	    > $(ECO_BUILD)/$(1)/eco/eco_route_$$pass.log 2>&1 || exit 1; \
+	    > $(6)/eco_route_$$pass.log 2>&1 || exit 1; \
 	done && \
 	if ! grep -q '^finished' $$results/eco_route_state; then \
 	  echo "ECO route unfinished after five sessions: $$(cat $$results/eco_route_state)"; exit 1; \
 	fi && \
-	$(call orfs,$(1)) WORK_HOME=$$work FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES_$(1)) $(2) \
+	$(call orfs,$(1)) WORK_HOME=$$work FLOW_VARIANT=$(3) NUM_CORES=$(ROUTE_CORES_$(1)) $(2) \
 	  LEVEL_SDC=$(call sdc_input,$(1)) \
-	  run RUN_SCRIPT=$(CURDIR)/flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=vt_swap > $(ECO_BUILD)/$(1)/eco/vt_swap.log 2>&1 && \
-	$(call orfs,$(1)) WORK_HOME=$$work FLOW_VARIANT=eco $(2) do-gds > $(ECO_BUILD)/$(1)/eco/gds.log 2>&1 && \
+	  run RUN_SCRIPT=$(CURDIR)/flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=vt_swap > $(6)/vt_swap.log 2>&1 && \
+	$(call orfs,$(1)) WORK_HOME=$$work FLOW_VARIANT=$(3) $(2) do-gds > $(6)/gds.log 2>&1 && \
 	for file in $(eco_files); do \
-	  cp $$results/6_final.$$file $(ECO_BUILD)/$(1)/eco/final.$$file; \
+	  cp $$results/6_final.$$file $(6)/final.$$file; \
 	done && \
-	cp $$work/reports/asap7/$(1)/eco/vt_swaps.txt $(ECO_BUILD)/$(1)/eco/vt_swaps.txt && \
-	grep "^ECO \|^setup \|^hold \|violations\|^worst register\|^hold buffers" $(ECO_BUILD)/$(1)/eco/eco.log \
-	  $(ECO_BUILD)/$(1)/eco/eco_route_*.log && \
-	grep "^SWAP \|^Swap " $(ECO_BUILD)/$(1)/eco/vt_swap.log
+	cp $$work/reports/asap7/$(1)/$(3)/vt_swaps.txt $(6)/vt_swaps.txt && \
+	grep "^ECO \|^setup \|^hold \|violations\|^worst register\|^hold buffers" $(6)/eco.log \
+	  $(6)/eco_route_*.log && \
+	grep "^SWAP \|^Swap " $(6)/vt_swap.log
+endef
+
+# A pass leaves misses when the wires that it routed differ from the placement estimates on
+# which it repaired them: the third rebuild's top went from +12.0 ps setup and +5.0 ps hold on
+# estimates to -65.8 ps and -11.0 ps extracted (8.0 ps setup after the swaps). A second pass
+# then repairs on the first pass's extraction, where only the cells that it changes are
+# estimated, and its result replaces the first pass's in build/LEVEL/eco. The misses are read
+# from the first pass's last figures: setup and hold after the swaps, slew violations after
+# the route; a figure that cannot be read fails the stage.
+# $(1) level, $(2) further ORFS settings
+define eco_run
+	$(call eco_pass,$(1),$(2),eco,$(ECO_SOURCE)/$(1)/final.odb,$(ECO_SOURCE)/$(1)/final.spef,$(ECO_BUILD)/$(1)/eco) && \
+	figures=$$(grep '^SWAP FIGURES after' $(ECO_BUILD)/$(1)/eco/vt_swap.log | tail -n 1) && \
+	setup=$$(echo "$$figures" | sed -n 's/.*setup WNS \([-0-9.]*\) .*/\1/p') && \
+	hold=$$(echo "$$figures" | sed -n 's/.*hold WNS \([-0-9.]*\) .*/\1/p') && \
+	slew=$$(cat $(ECO_BUILD)/$(1)/eco/eco_route_*.log | sed -n 's/^slew violations \([0-9]*\)$$/\1/p' | tail -n 1) && \
+	if [ -z "$$setup" ] || [ -z "$$hold" ] || [ -z "$$slew" ]; then \
+	  echo "ECO figures unreadable: setup '$$setup', hold '$$hold', slew violations '$$slew'"; exit 1; \
+	fi && \
+	echo "ECO first pass: setup WNS $$setup, hold WNS $$hold, slew violations $$slew" && \
+	if awk -v s="$$setup" -v h="$$hold" -v v="$$slew" 'BEGIN { exit !(s < 0 || h < 0 || v > 0) }'; then \
+	  echo "ECO second pass on the first pass's extraction" && \
+	  $(call eco_pass,$(1),$(2),eco2,$(ECO_BUILD)/$(1)/eco/final.odb,$(ECO_BUILD)/$(1)/eco/final.spef,$(ECO_BUILD)/$(1)/eco/second) && \
+	  for file in $(eco_files); do \
+	    cp $(ECO_BUILD)/$(1)/eco/second/final.$$file $(ECO_BUILD)/$(1)/eco/final.$$file; \
+	  done; \
+	else \
+	  rm -rf $(ECO_BUILD)/$(1)/eco/second; \
+	fi
 endef
 
 # A level's own ECO settings: the slice pads hold endpoints short of 5 ps after the repair,

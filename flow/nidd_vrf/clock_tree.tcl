@@ -213,6 +213,11 @@ foreach tap $other_taps {
   }
   set dummy [add_buffer clock_dummy_$name BUFx12_ASAP7_75t_R $dummy_x $channel_y]
   lappend node_nets [add_clock_net clock_node_${name}_net $node [list [$buffer findITerm A] [$dummy findITerm A]]]
+  # global_connect skips a cell that is not to be touched, so the dummy gets its supply here:
+  # the third rebuild's top sign-off found the dummies' eight supply pins on no net.
+  foreach supply {VDD VSS} {
+    [$dummy findITerm $supply] connect [$block findNet $supply]
+  }
   set_dont_touch [get_cells [$dummy getName]]
   puts [format "Tap %s: node at x %.2f, tap buffer at (%.2f, %.2f), dummy at x %.2f" $name $node_x $sink_x $tap_y $dummy_x]
 }

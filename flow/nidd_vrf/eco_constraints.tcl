@@ -6,9 +6,13 @@
 # Hold from axi_clk into clk is repaired here. It had been left to sign-off too, and flat
 # timing at FF of the third rebuild's first top then read -3.0 ps on the clock divider's
 # axi_quiet_seen from axi_awready, which no stage repairs. On that database a two-corner session
-# read the same path at -8.9 ps: the same launch and capture clocks, without the 5.9 ps of
-# reconvergence credit. So the repair errs on the safe side. Hold from the forwarded axi_aclk
-# (the AXI input ports) into clk stays with sign-off.
+# read the same path at -8.9 ps in the fast corner (the same clocks, without the 5.9 ps of
+# reconvergence credit). The slow corner, which takes the divided clock's early latency from
+# the fast one, is far more pessimistic: the next top's ECO read these paths as routed at down
+# to -65.9 ps on 15 endpoints, where flat timing at SS alone had read no hold slack below
+# +19.5 ps, and repaired them (76 cells changed in all). So the repair errs on the safe side,
+# at the cost of a few hold buffers on paths whose setup sign-off times. Hold from the
+# forwarded axi_aclk (the AXI input ports) into clk stays with sign-off.
 # Hold from clk into axi_clk stays too: the mixed latency makes it look harder than it is,
 # so its repair (the scan chain's one hop from clk to axi_clk) errs on the safe side.
 set_false_path -setup -from [get_clocks clk] -to [get_clocks {axi_clk axi_aclk}]
