@@ -9,8 +9,8 @@
 # read the same path at -8.9 ps in the fast corner (the same clocks, without the 5.9 ps of
 # reconvergence credit). The slow corner, which takes the divided clock's early latency from
 # the fast one, is far more pessimistic: the next top's ECO read these paths as routed at down
-# to -65.9 ps on 15 endpoints, where flat timing at SS alone had read no hold slack below
-# +19.5 ps, and repaired them (76 cells changed in all). So the repair errs on the safe side,
+# to -65.9 ps on 15 endpoints, where flat timing of the first top at SS alone had read no hold
+# slack below +19.5 ps anywhere, and repaired them (76 cells changed in all). So the repair errs on the safe side,
 # at the cost of a few hold buffers on paths whose setup sign-off times. Hold from the
 # forwarded axi_aclk (the AXI input ports) into clk stays with sign-off.
 # Hold from clk into axi_clk stays too: the mixed latency makes it look harder than it is,
