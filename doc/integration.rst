@@ -82,10 +82,14 @@ Positions are along the edge from its south or west end.
      - M5
      - under the slice pins that they meet
    * - ``dsp_valid``, ``dsp_ready``, ``dsp_wave``, ``dsp_opcode``, ``dsp_lane_mask``,
-       ``dsp_dst_*``, ``dsp_error``, ``wb_valid``, ``wb_ready``, ``wb_bank``, ``wb_row``
+       ``dsp_dst_*``, ``dsp_error``, ``wb_ready``
      - south
      - M5
      - under slices 1 and 2, 82.1 to 240.2
+   * - ``wb_valid``, ``wb_bank``, ``wb_row``, which every slice takes
+     - south
+     - M5
+     - within 10 um of the centre, 151.2 to 171.2 (from the floorplan script; no top with it was built at this commit)
    * - ``scan_in`` and ``scan_out`` of a slice's chains
      - south
      - M5

@@ -57,10 +57,21 @@ set_io_pin_constraint -pin_names [port_names in_*] -region top:$ctrl_x0-$ctrl_x1
 set middle_x0 [lindex [box_of u_slice_1] 0]
 set middle_x1 [lindex [box_of u_slice_2] 2]
 set south_control {}
-foreach pattern {dsp_valid dsp_ready dsp_wave* dsp_opcode* dsp_lane_mask* dsp_dst_* dsp_error wb_valid wb_ready wb_bank* wb_row*} {
+foreach pattern {dsp_valid dsp_ready dsp_wave* dsp_opcode* dsp_lane_mask* dsp_dst_* dsp_error wb_ready} {
   lappend south_control {*}[port_names $pattern]
 }
 set_io_pin_constraint -pin_names $south_control -region bottom:$middle_x0-$middle_x1
+# The write-back inputs that every slice takes (valid, bank and row) go within 10 um of the
+# centre, so that their buffer tree reaches the outer slices over half the die. Placed over
+# the two middle slices, wb_row[2] stood at x 82.5 um, and flat timing of the third rebuild's
+# top at SS read -49.8 ps from it into the east slice's write register, against the 92.5 ps
+# top segment of the write-back budget.
+set broadcast {}
+foreach pattern {wb_valid wb_bank* wb_row*} {
+  lappend broadcast {*}[port_names $pattern]
+}
+set_io_pin_constraint -pin_names $broadcast \
+  -region bottom:[expr {$centre - 10.0}]-[expr {$centre + 10.0}]
 
 # AXI ON THE WEST EDGE ABOVE THE SLICES
 # The edge beside a slice has no rows, so the AXI ports start at the channel, where their port
