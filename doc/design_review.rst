@@ -398,5 +398,75 @@ record *Closure rebuild*.
        up their tree (``flow/vrf_slice/post_cts.tcl``), which clocks them about 30 ps earlier;
        the pointer's own inputs had 36 ps of setup slack for it. A what-if on the ECO database,
        with placement estimates on both sides, moved the operands' slack by +39 ps.
-     - ``make eco-vrf_slice`` and ``make signoff-vrf_slice``: running at this record's landing
-       (run record *Third closure rebuild*, Slice read pointer clock).
+     - ``make eco-vrf_slice`` and ``make signoff-vrf_slice``: setup +0.9 ps at SS (run record
+       *Fourth closure pass*, Slice with the read pointer's own clock).
+   * - L29
+     - Hold from ``axi_clk`` into ``clk`` was left to sign-off by the top's ECO, and no stage
+       repaired it: flat timing at FF of the third rebuild's first top read -3.0 ps from
+       ``axi_awready`` into the clock divider's ``axi_quiet_seen``.
+     - medium
+     - The ECO repairs that hold. Its two-corner session reads it more pessimistically than
+       sign-off (-8.9 ps in the fast corner on that database, and down to -65.9 ps in the slow
+       corner on the next top), so the repair errs on the safe side
+       (``flow/nidd_vrf/eco_constraints.tcl``).
+     - Flat timing at FF, sign-off's ``slack`` check at the top: not yet run on a top with the
+       change.
+   * - L30
+     - The slice's ungated branch came out of the tree builder 21 ps later than before, and its
+       tag registers arrived 53.9 ps after the mean of the port registers at SS, against the
+       50 ps port-skew limit (30 of 1,728 over).
+     - medium
+     - The last delay buffer of the branch's chain, which drives its root buffer alone, is taken
+       out (``flow/vrf_slice/post_cts.tcl``), and the read pointer's own buffer moves one level
+       down so that the pointer keeps its clock.
+     - Sign-off's ``clocks`` check on the slice: running at this record's landing (run record
+       *Fourth closure pass*).
+   * - L31
+     - The slice's ECO repaired hold to +0.8 ps on placement estimates, and its route took two
+       macro read addresses to -1.8 ps at FF in sign-off.
+     - medium
+     - The ECO's leftover hold pads also take macro pins below a level's margin, 5 ps for the
+       slice (``ECO_HOLD_PAD_SLACK`` in ``flow/common/eco.mk``); on that database this selects
+       six read addresses, against 122 endpoints of any kind under 5 ps.
+     - Sign-off's ``slack`` check on the slice: running at this record's landing.
+   * - L32
+     - The top's ECO repaired to +12.0 ps setup and +5.0 ps hold on placement estimates and
+       read -65.8 ps and -11.0 ps once routed and extracted; its threshold swap left -8.0 ps,
+       and sign-off read 3 slew violations.
+     - high
+     - A second ECO pass repairs on the first pass's extraction whenever the first leaves a
+       setup, hold or slew miss (``flow/common/eco.mk``).
+     - ``make eco-LEVEL`` (``build/LEVEL/eco/second``), sign-off's ``slack`` and ``electrical``
+       checks: a trial of the second pass on that top, and the top's next build, were running
+       at this record's landing.
+   * - L33
+     - The H-tree's four dummy loads had no supply, since they are set not to be touched before
+       any ``global_connect``: the top's ``grid`` check failed and its ``ir`` check could not
+       run.
+     - medium
+     - ``flow/nidd_vrf/clock_tree.tcl`` connects their supply pins itself.
+     - Sign-off's ``grid`` and ``ir`` checks at the top: not yet run on a top with the change.
+   * - L34
+     - The top's ``crossings`` check listed 58 crossings from the ``scan_in`` ports, which func
+       takes as asynchronous, into the partitions' scan inputs.
+     - low
+     - They are listed for func as scheme ``other``, with the reason that ``scan_en`` is held low
+       (``signoff/nidd_vrf.toml``).
+     - ``signoff run signoff/nidd_vrf.toml --only crossings``: pass.
+   * - L35
+     - Flat timing at SS missed by 49.8 ps from ``wb_row[2]``, whose pin stood at the west end
+       of the south control region, into the east slice's write register, against the 92.5 ps
+       top segment of the write-back budget.
+     - high
+     - ``wb_valid``, ``wb_bank`` and ``wb_row``, which every slice takes, are placed within 10 um
+       of the die's centre (``flow/nidd_vrf/pins.tcl``).
+     - Flat timing at SS: not yet run on a top with the change.
+   * - L36
+     - The ECO's clock-slew rule put a repeater halfway along a leaf net of the top's channel
+       tree, and its eight registers were clocked up to 55 ps after the others of that leaf:
+       the top's ``clk`` insertion reached 609.4 ps at SS against 600 ps, and flat hold missed
+       by 10.3 ps at SS and 11.0 ps at FF on them.
+     - high
+     - None yet. The second ECO pass repairs the hold on the extracted clock; the insertion
+       needs the channel tree built without such long leaf nets.
+     - ``make clock-report-nidd_vrf-slow``, flat timing.

@@ -419,3 +419,33 @@ sign-off command's figures with the built trees and extracted parasitics, and th
      - 0
      - 1,885
      - *Third closure rebuild*
+   * - fourth pass, read pointer's own clock buffer, ECO and sign-off
+     - ``vrf_slice``
+     - GDS, SIGNOFF FAIL (port skew 53.9 ps; hold open)
+     - +0.9
+     - 0
+     - -1.8
+     - 0
+     - 0
+     - 3,236
+     - *Fourth closure pass*
+   * - fourth pass, top through make on those views, ECO, sign-off run directly
+     - ``nidd_vrf``
+     - GDS, SIGNOFF FAIL (grid, crossings; ir, slack, electrical, levels open)
+     - -8.0
+     - -8.0
+     - -11.0
+     - 0
+     - 0
+     - 626
+     - *Fourth closure pass*
+   * - fourth pass, flat timing of that top, func at SS (hold at FF)
+     - all levels
+     - flat timing, FAIL
+     - -49.8
+     - -135.8
+     - -11.0
+     - 
+     - 
+     - 
+     - *Fourth closure pass*

@@ -8,22 +8,27 @@ configuration and conflict statistics sit behind AXI4-Lite. The block is built i
 1.0 GHz as four hardened lane slices (`vrf_slice`), a control partition (`vrf_ctrl`) and top
 logic (`nidd_vrf`), with 32 macros.
 
-![Routed top level of the second rebuild, before its ECO](runs/pictures/nidd_vrf_second_routed.png)
+![Routed top level of the fourth closure pass, after its ECO](runs/pictures/nidd_vrf_third_routed.png)
 
 The design is **not signed off**. Control (`vrf_ctrl`) gives SIGNOFF PASS: in the third
 rebuild it was routed with the global router weighing each layer's resistance, repaired by the
 ECO stage, which ends with a threshold swap on its extracted wires, and judged whole by the
 sign-off command in both modes (setup +0.4 ps at SS, hold +3.6 ps at FF). The slice
-(`vrf_slice`) gives SIGNOFF OPEN on setup alone: -24.5 ps at SS on 20 of its 396 operand
-outputs (third rebuild, commit 2004c5e, whose ECO finishes its route in sessions of its own);
-every other check passes. Its read pointer launches 26 ps late on the tree's padded branch, and
-the slice was being built again at this commit with that pointer clocked about 30 ps earlier
-from a clock buffer of its own. The top has no sign-off run yet: its build on the new views was running at this
-commit, and the slice's change will change those views again. A trial top on
-the second rebuild's views, routed with the weighting, closed its own setup and hold in the ECO
-(+3.5 and +0.5 ps, 17 hold buffers instead of 275), where the second rebuild's top missed by
-179.3 ps in flat timing on its dispatch outputs. Every open item is listed in `signoff/pending`
-with its figure. The run records are *Third closure rebuild* (`runs/third_rebuild.rst`),
+(`vrf_slice`), with its read pointer clocked from a buffer of its own, now meets setup at SS
+(+0.9 ps on its operand outputs, where it missed by 24.5 ps), but its sign-off fails on the
+port skew at SS (53.9 ps against 50 ps, the tag registers of its ungated branch) and misses hold
+at FF by 1.8 ps on two macro read addresses (fourth closure pass, run on commit 71fe5ee). A
+rebuild from its tree stage with both causes fixed (commit a21c57b) was in its ECO at this
+commit. The top (`nidd_vrf`) was built through `make` on that slice's views and judged whole
+for the first time since the first layout: it fails `grid` (the H-tree's dummy loads had no
+supply) and `crossings` (the scan inputs in func), misses setup by 8.0 ps at SS and hold by
+11.0 ps at FF, and has three slew violations on one long net; its H-tree taps now arrive
+within 5.9 ps at SS. Flat timing across the levels misses setup by 49.8 ps at SS on a
+write-back input and hold by 11.0 ps at FF. Each of these has a fix in the flow at this commit
+(run record *Fourth closure pass*), except the top's `clk` insertion of 609.4 ps at SS behind
+the ECO's clock repeaters, and the top is to be built once more on the slice's new views.
+Every open item is listed in `signoff/pending` with its figure. The run records are *Fourth
+closure pass* (`runs/fourth_pass.rst`), *Third closure rebuild* (`runs/third_rebuild.rst`),
 *Second closure rebuild* (`runs/second_rebuild.rst`), *Closure rebuild* (`runs/closure.rst`)
 and *First layout of every level* (`runs/first_layout.rst`).
 
@@ -44,17 +49,17 @@ that gave it and the commit it was run on. Sign-off figures come from
 | Conflict-free stream | 1 per cycle, at most 9 cycles | 1 per cycle, 6 to 7 cycles | bench `+test=stream` | 048dee1 |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | sign-off `coverage` | slice 9344b6f, control c2a9307 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | top 29 and 20; slice and control pass the sign-off `mutants` check | sign-off `mutants` | 7208048 |
-| Setup at SS, sign-off | WNS 0 | control +0.4 ps (third rebuild); slice -24.5 ps (operand outputs, third rebuild); top -172.7 ps at the first layout, +3.5 ps in the trial top's own ECO timing | `runs/third_rebuild.rst`, `runs/first_layout.rst` | 15ec13a and 2004c5e, 2004c5e, 0df7d59 |
-| Hold at FF, sign-off | WNS 0 | control +3.6 ps (third rebuild); slice +0.3 ps (third rebuild); top -26.5 ps at the first layout, +0.5 ps in the trial top's own ECO timing | `runs/third_rebuild.rst`, `runs/first_layout.rst` | 15ec13a and 2004c5e, 2004c5e, 0df7d59 |
-| Flat timing with parasitics | met at SS and FF | third rebuild's first top after its ECO, with the slice before its read-pointer change, func at SS: setup -21.1 ps (TNS -57.6 ps), hold +19.5 ps; grant and select paths +249.1 ps or more; FF and shift not yet read | `runs/third_rebuild.rst` | 2004c5e |
-| Insertion delay | 600 ps (`clk`), 700 ps (`axi_clk`) | top before its ECO: latest `clk` register 545.8 ps flat and 589.4 ps in the top's clock report, `axi_clk` 527.3 ps flat | `runs/second_rebuild.rst` | c8dee2e |
-| Skew | 100 ps, flat across levels | third rebuild's first top after its ECO: 68.7 ps at SS (`clk` insertion 477.9 to 546.6 ps, `axi_clk` 3.0 ps); second rebuild's top: 59.7 ps at FF; slice 46.5 ps alone, control 37.2 ps alone (third rebuild) | `runs/second_rebuild.rst`, `runs/third_rebuild.rst` | c8dee2e, 2004c5e, 15ec13a |
-| Tap arrivals of the H-tree | within 25 ps | top before its ECO, routed: 28.0 ps at SS and 17.6 ps at FF, the divider late; the other seven taps within 9.4 ps at SS | `runs/second_rebuild.rst` | c8dee2e |
+| Setup at SS, sign-off | WNS 0 | control +0.4 ps (third rebuild); slice +0.9 ps (operand outputs, fourth pass); top -8.0 ps (`dsp_opcode[8]`, fourth pass) | `runs/third_rebuild.rst`, `runs/fourth_pass.rst` | 15ec13a and 2004c5e, 71fe5ee, 71fe5ee |
+| Hold at FF, sign-off | WNS 0 | control +3.6 ps (third rebuild); slice -1.8 ps (two macro read addresses, fourth pass); top -11.0 ps (the dispatch station's scan inputs, fourth pass) | `runs/third_rebuild.rst`, `runs/fourth_pass.rst` | 15ec13a and 2004c5e, 71fe5ee, 71fe5ee |
+| Flat timing with parasitics | met at SS and FF | fourth pass, func at SS: setup -49.8 ps (TNS -135.8 ps, `wb_row[2]` into the east slice), hold -10.3 ps; func at FF: hold -11.0 ps; shift: setup +828.3 ps or more, hold -10.3 ps at SS and -11.0 ps at FF | `runs/fourth_pass.rst` | 71fe5ee |
+| Insertion delay | 600 ps (`clk`), 700 ps (`axi_clk`) | fourth pass, top's clock report at SS: `clk` 542.4 to 609.4 ps (over, behind an ECO clock repeater), `axi_clk` 539.2 to 542.1 ps; flat midpoint up to 568.1 ps | `runs/fourth_pass.rst` | 71fe5ee |
+| Skew | 100 ps, flat across levels | fourth pass: 74.4 ps at SS and 46.0 ps at FF flat (`axi_clk` 2.5 ps); slice 63.7 ps alone (fourth pass), control 37.2 ps alone (third rebuild) | `runs/fourth_pass.rst`, `runs/third_rebuild.rst` | 71fe5ee, 15ec13a |
+| Tap arrivals of the H-tree | within 25 ps | fourth pass, routed top after its ECO: 5.9 ps at SS (177.7 to 183.6 ps, the divider at 179.0 ps) and 3.4 ps at FF | `make clock-report-nidd_vrf-slow`, `-fast`; `runs/fourth_pass.rst` | 71fe5ee |
 | `wclk` early at FF | at least 50 ps | 59.5 to 86.4 ps | `make clock-report-vrf_slice-fast` | d641d6e |
-| Hold buffers | under 10% of cell area | slice 3.19%, control 1.31% (third rebuild) | `runs/third_rebuild.rst` | 2004c5e, 15ec13a |
-| Clock-pin slew at TT, sign-off | 60 ps | slice 32.5 ps, control 23.9 ps (third rebuild) | `runs/third_rebuild.rst` | 2004c5e, 15ec13a |
-| Static IR drop, sign-off | 1% partitions, 2% top | slice 0.83%, control 0.31% (third rebuild); top trial 1.55% (own analysis), 27.1% at the first layout | `runs/third_rebuild.rst`, `runs/closure.rst` | 2004c5e, 15ec13a, 9344b6f |
-| Router violations and DRC | none | 0 and DRC clean in both partitions after the ECO (third rebuild) | `runs/third_rebuild.rst` | 2004c5e, 15ec13a |
+| Hold buffers | under 10% of cell area | slice 3.29% and top 1.46% (fourth pass, ECO figures and the top's clock report), control 1.31% (third rebuild) | `runs/fourth_pass.rst`, `runs/third_rebuild.rst` | 71fe5ee, 15ec13a |
+| Clock-pin slew at TT, sign-off | 60 ps | slice 34.8 ps (fourth pass), control 23.9 ps (third rebuild); top within its limit (sign-off `clocks` passed) | `runs/fourth_pass.rst`, `runs/third_rebuild.rst` | 71fe5ee, 15ec13a |
+| Static IR drop, sign-off | 1% partitions, 2% top | slice 0.83% (fourth pass), control 0.31% (third rebuild); top not measured (its sign-off `ir` could not run on the dummies without supply), trial 1.55% (own analysis) | `runs/fourth_pass.rst`, `runs/third_rebuild.rst` | 71fe5ee, 15ec13a |
+| Router violations and DRC | none | 0 and DRC clean in both partitions after the ECO (third rebuild, slice again in the fourth pass); top 0 and DRC clean on the deck's 113 of 561 windows (fourth pass) | `runs/third_rebuild.rst`, `runs/fourth_pass.rst` | 2004c5e, 15ec13a, 71fe5ee |
 | Cells as placed (4 slices, control, top) | about 106,000 and 32 macros | 102,762 and 32 macros | `runs/first_synthesis.rst` | 4069b4d |
 | Utilization | 48% slice, 62% control at the start | 48% and 62% at the floorplan, 54.7% and 69.5% routed | `runs/closure.rst` | 4db1593, d641d6e |
 | Die | near 2:1, at most 53,500 um2 | 322.272 x 164.16 um, 1.96:1, 52,904 um2 | `runs/die_outline.rst` | be8d9b5 |
