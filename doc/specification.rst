@@ -271,10 +271,13 @@ therefore 313 ps at SS and 201 ps at FF, 49 and 9 ps lower. The H-tree takes abo
 slow corner, so the registers' mean arrival is about 510 ps at SS, under the insertion limit of
 600 ps (700 ps on ``axi_clk``), and the skew is to stay under 100 ps flat.
 
-Inside the slice, the dispatch queue's read pointer has a clock buffer of its own, fed from two
-levels up its branch of the tree, so that it is clocked about 30 ps before the registers beside
-it: it selects the queue head on the path to the operand outputs, while its own inputs have
-slack to spare.
+Inside the slice, the dispatch queue's read pointer has a clock buffer of its own, so that it is
+clocked about 30 ps before the registers beside it: it selects the queue head on the path to the
+operand outputs, while its own inputs have slack to spare. The ungated branch, on which it sits,
+loses the last delay buffer that the tree builder put in front of its root buffer, which clocks
+the branch's registers about 38 ps earlier and keeps its port registers within the 50 ps port
+skew; the pointer's buffer is fed from one level above its leaf net, which keeps the pointer
+where it was.
 
 The macros need 50 ps of hold on their write pins (55 ps with the derate of the typical-only view,
 plus 10 ps of uncertainty). Each macro's ``wclk`` is therefore taken early, by at least 50 ps at
