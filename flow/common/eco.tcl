@@ -110,8 +110,21 @@ repair_design -slew_margin 10 -cap_margin 10
 # Setup is repaired by sizing and pin swaps only. Buffers that repair_timing put on the
 # reset tree looked right on placement estimates, and made setup worse once routed. A hold
 # margin of 10 ps put 258 buffers into control, which the router could not fit.
+# repair_timing takes detailed-routing parasitics when design_is_routed finds every net
+# routed, and its incremental global routes then stop this OpenROAD with a segmentation fault
+# (GRouteDbCbk::instItermsDirty, GlobalRouter::addDirtyNet) at its first cell swap. That was
+# so in the second pass on the slice, whose repair_design had added nothing; in every first
+# pass repair_design had added buffers, whose nets are unrouted, so placement estimates served.
+# The check is therefore answered "not routed" while the two repairs run, which keeps the
+# placement estimates of this stage in every case.
+rename design_is_routed eco_design_is_routed
+proc design_is_routed {args} {
+  return 0
+}
 repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -verbose
+rename design_is_routed {}
+rename eco_design_is_routed design_is_routed
 
 # HOLD LEFTOVERS
 # repair_timing -hold can stop with RSZ-0064 and leave a few endpoints: the slice's macro
