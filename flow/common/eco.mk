@@ -21,6 +21,7 @@ define eco_pass
 	work=$(abspath $(ECO_BUILD))/$(1)/orfs && \
 	results=$$work/results/asap7/$(1)/$(3) && \
 	mkdir -p $(6) && \
+	rm -f $(6)/eco_route_*.log && \
 	$(call orfs,$(1)) WORK_HOME=$$work FLOW_VARIANT=$(3) NUM_CORES=$(ROUTE_CORES_$(1)) $(2) \
 	  ECO_INPUT=$(abspath $(4)) ECO_SPEF=$(abspath $(5)) \
 	  LEVEL_SDC=$(call sdc_input,$(1)) \
@@ -52,28 +53,46 @@ endef
 # which it repaired them: the third rebuild's top went from +12.0 ps setup and +5.0 ps hold on
 # estimates to -65.8 ps and -11.0 ps extracted (8.0 ps setup after the swaps). A second pass
 # then repairs on the first pass's extraction, where only the cells that it changes are
-# estimated, and its result replaces the first pass's in build/LEVEL/eco. The misses are read
-# from the first pass's last figures: setup and hold after the swaps, slew violations after
-# the route; a figure that cannot be read fails the stage.
-# $(1) level, $(2) further ORFS settings
-define eco_run
-	$(call eco_pass,$(1),$(2),eco,$(ECO_SOURCE)/$(1)/final.odb,$(ECO_SOURCE)/$(1)/final.spef,$(ECO_BUILD)/$(1)/eco) && \
-	figures=$$(grep '^SWAP FIGURES after' $(ECO_BUILD)/$(1)/eco/vt_swap.log | tail -n 1) && \
+# estimated. The misses are read from each pass's last figures: setup and hold after the
+# swaps, slew violations after the route; a figure that cannot be read fails the stage.
+# The second pass's result replaces the first's only if it is no worse: its worst timing miss
+# (the lower of setup and hold below zero) is smaller, or equal with no more slew violations.
+# Rerouting can move neighbouring long nets: on the fourth closure pass's top, a second pass
+# that repaired 22 cells read -42.5 ps of setup after +3.7 ps in the first.
+# $(1) the pass's log folder; sets setup, hold and slew in the shell
+define eco_figures
+	figures=$$(grep '^SWAP FIGURES after' $(1)/vt_swap.log | tail -n 1) && \
 	setup=$$(echo "$$figures" | sed -n 's/.*setup WNS \([-0-9.]*\) .*/\1/p') && \
 	hold=$$(echo "$$figures" | sed -n 's/.*hold WNS \([-0-9.]*\) .*/\1/p') && \
-	slew=$$(cat $(ECO_BUILD)/$(1)/eco/eco_route_*.log | sed -n 's/^slew violations \([0-9]*\)$$/\1/p' | tail -n 1) && \
+	slew=$$(cat $(1)/eco_route_*.log | sed -n 's/^slew violations \([0-9]*\)$$/\1/p' | tail -n 1) && \
 	if [ -z "$$setup" ] || [ -z "$$hold" ] || [ -z "$$slew" ]; then \
-	  echo "ECO figures unreadable: setup '$$setup', hold '$$hold', slew violations '$$slew'"; exit 1; \
-	fi && \
+	  echo "ECO figures unreadable in $(1): setup '$$setup', hold '$$hold', slew violations '$$slew'"; exit 1; \
+	fi
+endef
+
+# $(1) level, $(2) further ORFS settings
+define eco_run
+	rm -rf $(ECO_BUILD)/$(1)/eco/second && \
+	$(call eco_pass,$(1),$(2),eco,$(ECO_SOURCE)/$(1)/final.odb,$(ECO_SOURCE)/$(1)/final.spef,$(ECO_BUILD)/$(1)/eco) && \
+	$(call eco_figures,$(ECO_BUILD)/$(1)/eco) && \
 	echo "ECO first pass: setup WNS $$setup, hold WNS $$hold, slew violations $$slew" && \
 	if awk -v s="$$setup" -v h="$$hold" -v v="$$slew" 'BEGIN { exit !(s < 0 || h < 0 || v > 0) }'; then \
 	  echo "ECO second pass on the first pass's extraction" && \
+	  first="$$setup $$hold $$slew" && \
 	  $(call eco_pass,$(1),$(2),eco2,$(ECO_BUILD)/$(1)/eco/final.odb,$(ECO_BUILD)/$(1)/eco/final.spef,$(ECO_BUILD)/$(1)/eco/second) && \
-	  for file in $(eco_files); do \
-	    cp $(ECO_BUILD)/$(1)/eco/second/final.$$file $(ECO_BUILD)/$(1)/eco/final.$$file; \
-	  done; \
-	else \
-	  rm -rf $(ECO_BUILD)/$(1)/eco/second; \
+	  $(call eco_figures,$(ECO_BUILD)/$(1)/eco/second) && \
+	  echo "ECO second pass: setup WNS $$setup, hold WNS $$hold, slew violations $$slew" && \
+	  if echo "$$first $$setup $$hold $$slew" | awk '{ \
+	       m1 = ($$1 < $$2 ? $$1 : $$2); if (m1 > 0) m1 = 0; \
+	       m2 = ($$4 < $$5 ? $$4 : $$5); if (m2 > 0) m2 = 0; \
+	       exit !(m2 > m1 || (m2 == m1 && $$6 <= $$3)) }'; then \
+	    echo "ECO result: the second pass's" && \
+	    for file in $(eco_files); do \
+	      cp $(ECO_BUILD)/$(1)/eco/second/final.$$file $(ECO_BUILD)/$(1)/eco/final.$$file; \
+	    done; \
+	  else \
+	    echo "ECO result: the first pass's, since the second pass's figures are worse"; \
+	  fi; \
 	fi
 endef
 
