@@ -202,6 +202,67 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# PARTITION OUTPUTS TO SOUTH PORTS
+# A partition output whose pin stands more than 100 um above its south port buffer and within
+# 20 um of the channel (the slices' two top scan outputs on their east edges) gets a repeater in
+# the channel beside its pin. The slices' gaps have no rows, so repair_design could only buffer
+# such a net at its south end, and the partition's own port driver then drove the whole run: in
+# the fourth closure pass's top, scan_out[10] and [11] of the east slice, 124 um and more from
+# their pins to the south row, reached 371.6 ps and 341.0 ps of slew at SS after the ECO's route
+# (limit 320 ps). Pins lower down keep the partition's driver, which drove 117 um within the limit.
+set far_pin 100.0
+set near_channel 20.0
+set output_repeaters 0
+foreach bterm [$block getBTerms] {
+  set inst [port_buffer $bterm]
+  if { $inst eq {} || [[$bterm getBBox] yCenter] > $slice_bottom || [$bterm getIoType] ne "OUTPUT" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] eq [[$bterm getNet] getName] } {
+      continue
+    }
+    set driver {}
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] && [[[$other getInst] getMaster] isBlock] } {
+        set driver $other
+      }
+    }
+    if { $driver eq {} } {
+      continue
+    }
+    set pin_x [[$driver getBBox] xCenter]
+    set pin_y [[$driver getBBox] yCenter]
+    if { ($pin_y - [[$inst getBBox] yMin]) / double($dbu) < $far_pin || ($y0 - $pin_y) / double($dbu) > $near_channel } {
+      continue
+    }
+    set sites [expr {([[[ord::get_db] findMaster BUFx4_ASAP7_75t_R] getWidth] + $site_width - 1) / $site_width}]
+    set target [expr {max(0, min($count - $sites, ($pin_x - $x0) / $site_width - $sites))}]
+    set first {}
+    for {set step 0} {$step < $count} {incr step} {
+      if { [is_free $row [expr {$target - $step}] $sites] } {
+        set first [expr {$target - $step}]
+        break
+      }
+      if { [is_free $row [expr {$target + $step}] $sites] } {
+        set first [expr {$target + $step}]
+        break
+      }
+    }
+    if { $first eq {} } {
+      utl::warn FLW 2 "No free channel site for the repeater of [$net getName]."
+      continue
+    }
+    claim $row $first $sites
+    set x [expr {($x0 + $first * $site_width) / double($dbu)}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
+      -location [list $x [expr {$y0 / double($dbu)}]] -buffer_name channel_repeater_[incr repeaters]
+    incr output_repeaters
+  }
+}
+puts "Channel repeaters beside far partition outputs: $output_repeaters"
+
 # Setup repair before legalization removed a quarter of them again, so they are kept. A cell
 # that is not to be touched is skipped by global_connect, so they get their supply first.
 if { $repeaters } {
