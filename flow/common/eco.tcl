@@ -60,6 +60,146 @@ foreach bterm [$block getBTerms] {
     -location [list $x $y] -buffer_name scan_out_buffer -net_name scan_out_net
 }
 
+# LATE REGISTERS
+# The tree builder can hang a few registers on a leaf buffer far from them. In the fifth
+# closure pass's top, five of the dispatch station's registers in the east flank hung on a leaf
+# of the channel tree at x 92 um, behind 200 um of wire and the flow's buffers on it, 118 ps
+# after the register mean at SS, while three leaves of the same tree stood within 30 um of
+# them: the port skew at SS was 100.4 ps against 50 ps. Where a level's settings give
+# ECO_LATE_REGISTER (ps), each clk register clocked later than that after the register mean
+# moves to the earliest leaf net within 40 um whose registers stand between 30 ps before the
+# mean and that limit after it, at least 30 ps earlier than the register, and which hangs on the
+# same clock root through buffers only, so that no register leaves its clock gate. Partitions'
+# clock pins are neither moved nor counted. Buffers left without loads are removed.
+proc clock_root {net} {
+  while {1} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq {} || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      return [$net getName]
+    }
+    set input {}
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq {}} {
+      return [$net getName]
+    }
+    set net $input
+  }
+}
+
+proc remove_unloaded_buffers {net} {
+  while {$net ne {}} {
+    set driver {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq {}
+        || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      return
+    }
+    set inst [$driver getInst]
+    set input {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+        set input [$iterm getNet]
+      }
+    }
+    puts "Clock buffer removed, without loads: [$inst getName]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+if {[env_var_exists_and_non_empty ECO_LATE_REGISTER]} {
+  set late_limit $::env(ECO_LATE_REGISTER)
+  set register_mean [mean_clock_arrival clk slow]
+  set leaf_sum [dict create]
+  set leaf_count [dict create]
+  set late_pins {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    dict incr leaf_count [$net getName]
+    if {![dict exists $leaf_sum [$net getName]]} {
+      dict set leaf_sum [$net getName] 0.0
+    }
+    dict set leaf_sum [$net getName] [expr {[dict get $leaf_sum [$net getName]] + $arrival}]
+    if {$arrival - $register_mean > $late_limit} {
+      lappend late_pins [list $iterm $arrival]
+    }
+  }
+  set moved_from [dict create]
+  foreach entry $late_pins {
+    lassign $entry iterm arrival
+    set net [$iterm getNet]
+    set root [clock_root $net]
+    lassign [$iterm getAvgXY] found x y
+    set best {}
+    dict for {name count} $leaf_count {
+      if {$name eq [$net getName]} {
+        continue
+      }
+      set mean [expr {[dict get $leaf_sum $name] / $count}]
+      set offset [expr {$mean - $register_mean}]
+      if {$offset < -30.0 || $offset >= $late_limit || $offset > $arrival - $register_mean - 30.0} {
+        continue
+      }
+      set leaf [$block findNet $name]
+      set driver {}
+      foreach other [$leaf getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq {} || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [$driver getAvgXY] found dx dy
+      set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($microns)}]
+      if {$distance > 40.0 || ($best ne {} && $mean >= [lindex $best 2])} {
+        continue
+      }
+      if {[clock_root $leaf] ne $root} {
+        continue
+      }
+      set best [list $distance $leaf $mean]
+    }
+    if {$best eq {}} {
+      puts [format "Late register %s, %.1f ps after the mean: no leaf near it" \
+        [[$iterm getInst] getName] [expr {$arrival - $register_mean}]]
+      continue
+    }
+    lassign $best distance leaf mean
+    puts [format "Late register %s, %.1f ps after the mean, moved to %s (%.1f um, registers %+.1f ps)" \
+      [[$iterm getInst] getName] [expr {$arrival - $register_mean}] [$leaf getName] $distance \
+      [expr {$mean - $register_mean}]]
+    dict set moved_from [$net getName] 1
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  foreach name [dict keys $moved_from] {
+    remove_unloaded_buffers [$block findNet $name]
+  }
+}
+
 # CLOCK PIN SLEW
 # The tree builder left a few registers on trunk nets, far from the trunk's driver, where
 # the clock slew exceeds the 60 ps limit at the typical corner. Each such group gets a
