@@ -409,8 +409,8 @@ record *Closure rebuild*.
        sign-off (-8.9 ps in the fast corner on that database, and down to -65.9 ps in the slow
        corner on the next top), so the repair errs on the safe side
        (``flow/nidd_vrf/eco_constraints.tcl``).
-     - Flat timing at FF, sign-off's ``slack`` check at the top: not yet run on a top with the
-       change.
+     - Sign-off's ``slack`` check at the top on the fifth pass's first top: hold +1.8 ps at FF
+       (run record *Fifth closure pass*); flat timing at FF of the fifth pass's second top: hold +2.6 ps (``make flat-timing``).
    * - L30
      - The slice's ungated branch came out of the tree builder 21 ps later than before, and its
        tag registers arrived 53.9 ps after the mean of the port registers at SS, against the
@@ -419,8 +419,9 @@ record *Closure rebuild*.
      - The last delay buffer of the branch's chain, which drives its root buffer alone, is taken
        out (``flow/vrf_slice/post_cts.tcl``), and the read pointer's own buffer moves one level
        down so that the pointer keeps its clock.
-     - Sign-off's ``clocks`` check on the slice: running at this record's landing (run record
-       *Fourth closure pass*).
+     - Sign-off's ``clocks`` check on the slice: pass, port skew 16.5 ps at SS on the first ECO
+       pass of commit a21c57b and 17.9 ps after its second pass (run record *Fifth closure
+       pass*).
    * - L31
      - The slice's ECO repaired hold to +0.8 ps on placement estimates, and its route took two
        macro read addresses to -1.8 ps at FF in sign-off.
@@ -428,7 +429,9 @@ record *Closure rebuild*.
      - The ECO's leftover hold pads also take macro pins below a level's margin, 5 ps for the
        slice (``ECO_HOLD_PAD_SLACK`` in ``flow/common/eco.mk``); on that database this selects
        six read addresses, against 122 endpoints of any kind under 5 ps.
-     - Sign-off's ``slack`` check on the slice: running at this record's landing.
+     - Sign-off's ``slack`` check on the slice: the leftover pads alone left -2.8 ps at FF on 8
+       scan inputs after the route; the second ECO pass closed it (+4.7 ps, run record *Fifth
+       closure pass*).
    * - L32
      - The top's ECO repaired to +12.0 ps setup and +5.0 ps hold on placement estimates and
        read -65.8 ps and -11.0 ps once routed and extracted; its threshold swap left -8.0 ps,
@@ -436,16 +439,18 @@ record *Closure rebuild*.
      - high
      - A second ECO pass repairs on the first pass's extraction whenever the first leaves a
        setup, hold or slew miss (``flow/common/eco.mk``).
-     - ``make eco-LEVEL`` (``build/LEVEL/eco/second``), sign-off's ``slack`` and ``electrical``
-       checks: a trial of the second pass on that top, and the top's next build, were running
-       at this record's landing.
+     - ``make eco-LEVEL`` (``build/LEVEL/eco/second``), sign-off's ``slack`` check: the slice's
+       second pass took hold from -2.8 ps to +4.7 ps (SIGNOFF PASS). On the fourth pass's top a
+       second pass made setup worse (-42.5 ps), so a second pass is kept only if no worse
+       (L39). Run record *Fifth closure pass*.
    * - L33
      - The H-tree's four dummy loads had no supply, since they are set not to be touched before
        any ``global_connect``: the top's ``grid`` check failed and its ``ir`` check could not
        run.
      - medium
      - ``flow/nidd_vrf/clock_tree.tcl`` connects their supply pins itself.
-     - Sign-off's ``grid`` and ``ir`` checks at the top: not yet run on a top with the change.
+     - Sign-off's ``grid`` and ``ir`` checks at the top: pass on the fifth pass's first top,
+       static drop 1.54% against the top's 2% (run record *Fifth closure pass*).
    * - L34
      - The top's ``crossings`` check listed 58 crossings from the ``scan_in`` ports, which func
        takes as asynchronous, into the partitions' scan inputs.
@@ -460,13 +465,68 @@ record *Closure rebuild*.
      - high
      - ``wb_valid``, ``wb_bank`` and ``wb_row``, which every slice takes, are placed within 10 um
        of the die's centre (``flow/nidd_vrf/pins.tcl``).
-     - Flat timing at SS: not yet run on a top with the change.
+     - Sign-off's ``slack`` check at the top on the fifth pass's first top: setup +3.8 ps at SS
+       (run record *Fifth closure pass*); flat timing at SS of the fifth pass's second top: -36.5 ps on ``wb_row[1]`` into the east slice, through the south strip's net (L41).
    * - L36
      - The ECO's clock-slew rule put a repeater halfway along a leaf net of the top's channel
        tree, and its eight registers were clocked up to 55 ps after the others of that leaf:
        the top's ``clk`` insertion reached 609.4 ps at SS against 600 ps, and flat hold missed
        by 10.3 ps at SS and 11.0 ps at FF on them.
      - high
-     - None yet. The second ECO pass repairs the hold on the extracted clock; the insertion
-       needs the channel tree built without such long leaf nets.
-     - ``make clock-report-nidd_vrf-slow``, flat timing.
+     - See L40: the ECO moves registers clocked far after the mean to a leaf of the same root
+       beside them.
+     - ``make clock-report-nidd_vrf-slow`` on every build, flat timing (run record *Fifth
+       closure pass*).
+   * - L40
+     - The tree builder hung five of the dispatch station's registers in the east flank on a leaf
+       buffer of the channel tree 200 um away; the flow buffered the wire and the ECO's slew
+       rule added a repeater, and they arrived 100.4 ps after the port registers' mean at SS
+       (port-skew limit 50 ps, insertion 651.6 ps against 600 ps) while three leaves of the
+       same tree stood within 30 um.
+     - high
+     - Where a level's settings give ``ECO_LATE_REGISTER`` (50 ps for the top), the ECO moves
+       each register clocked later than that after the mean to the earliest leaf net within
+       40 um that hangs on the same clock root through buffers only and stands at least 30 ps
+       earlier, and removes the buffers left without loads (``flow/common/eco.tcl``).
+     - A trial of the rule on the fifth pass's routed top: 7 registers moved, 2 buffers removed;
+       the clock reports pass at SS (``clk`` 517.5 to 589.0 ps, skew 71.5 ps) and FF (56.1 ps)
+       after its first pass (run record *Fifth closure pass*, Late registers). No sign-off run
+       on a top with it yet.
+   * - L41
+     - ``wb_row[1]``'s port buffer, a BUFx3 at the centre of the south strip, drives the four
+       slices' ``write_row[1]`` pins over 240 um: 326.5 ps of slew at SS in sign-off and -36.5 ps
+       of setup in flat timing into the east slice. The top's own timing, through the slice's
+       Liberty view, reads the path as met, so no repair buffered it.
+     - high
+     - None yet. The write-back inputs that every slice takes need a buffer tree along the
+       south strip, one branch a slice pair, built with the port buffers.
+     - Sign-off's ``electrical`` check and flat timing at SS.
+   * - L37
+     - The slice's second ECO pass stopped twice with a segmentation fault in OpenROAD at its
+       first cell swap: ``repair_timing`` takes detailed-routing parasitics when every net is
+       routed, and edits through incremental global routing. Every first pass had added
+       buffers with ``repair_design`` before it, so placement estimates had served.
+     - high
+     - The ECO answers ``design_is_routed`` with "not routed" while its two repairs run
+       (``flow/common/eco.tcl``), which keeps placement estimates in every pass.
+     - The slice's second pass ran through on the same database (run record *Fifth closure
+       pass*).
+   * - L38
+     - The slices' top two scan outputs leave their east edges more than 100 um above their south
+       ports. With no rows in the slice gaps, the top's repair buffered them at their south ends,
+       and the slice's port driver drove the run: 371.6 ps and 341.0 ps of slew at SS (limit
+       320 ps) on the east slice.
+     - medium
+     - A BUFx4 in the channel beside each such pin (``flow/nidd_vrf/port_buffers.tcl``).
+     - Sign-off's ``electrical`` check at the top of the fifth pass's second build: the scan
+       outputs pass; its one violation is on ``wb_row[1]`` (L41).
+   * - L39
+     - A second ECO pass reroutes its changed cells' neighbours, and on the fourth pass's top that
+       moved the long north-south ``dsp_`` nets: setup went from -8.0 ps after the first pass to
+       -42.5 ps after the second.
+     - medium
+     - The second pass's result replaces the first's only if its worst timing miss is smaller,
+       or equal with no more slew violations (``flow/common/eco.mk``); its files stay in
+       ``build/LEVEL/eco/second`` either way.
+     - A stub of the ORFS call: a worse second pass is kept out, a better one taken, unreadable
+       figures fail (run record *Fifth closure pass*).

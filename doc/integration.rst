@@ -161,19 +161,19 @@ each macro.
    * - ``vrf_slice``
      - 1%
      - 0.96%
-     - 0.84% (sign-off)
+     - 0.83% (sign-off, fifth closure pass)
    * - ``vrf_ctrl``
      - 1%
      - 0.36%
-     - 0.29% (sign-off)
+     - 0.31% (sign-off, fifth closure pass)
    * - top, from the bumps to its cells and the partitions' supply pins
      - 2%
      - 27.1%
-     - 1.55% (own analysis of the placed trial, not yet sign-off)
+     - 1.54% (sign-off, fifth closure pass)
 
 The first layout had the old outline and grid, and its top missed its share far, worst at the
-top's own cells in the north strip. The grid above is the one built to close it, and the top's
-sign-off figure on it is still open.
+top's own cells in the north strip. The grid above is the one built to close it; the top's
+sign-off ``ir`` check passes on it.
 
 Clocks
 ------
@@ -198,30 +198,31 @@ register nearest the mean as the reference pin of every ``clk`` port delay.
      - Planned arrival (ps)
      - Tolerance (ps)
      - First layout (ps)
-     - Rebuilt layout, trial (ps)
+     - Fifth closure pass (ps)
    * - SS
      - 550
      - 25
      - 495.6
-     - 559.7 at the top's registers, 505.9 over every level
+     - 505.8
    * - TT
      - 375
      - 20
      - 347.8
-     - not measured
+     - 367.3
    * - FF
      - 280
      - 15
      - 262.9
-     - 310.3 at the top's registers, 294.2 over every level
+     - 286.6
 
-The first-layout figures are the sign-off command's mean arrival at the top's registers
-(``clock_arrival_clk_func_CORNER_ns``). The rebuilt layout has so far been built only as a trial
-outside ``make``, and its figures come from flat timing of that trial
-(``scripts/flat_timing.tcl`` on the extracted netlists). In that trial the slices' registers see
-the clock 55 to 65 ps before control's and the top's, so the figures will move once the taps are
-balanced on routed parasitics. The chip's clock tree must be balanced to the arrival of the
-signed-off layout, which is not yet available.
+The measured figures are the sign-off command's mean clock arrival at the top's 332 ``clk`` port
+registers, from the ``clk`` pin, in the top's sign-off of the fifth closure pass (run record
+*Fifth closure pass*, commit 00ffcf2); the first-layout figures are its mean over the top's
+registers. In that run five of the dispatch station's port registers were clocked about 100 ps
+after the mean at SS (``u_dispatch_station.queue_entry[120]`` at 606.2 ps), which the port-skew
+limit of 50 ps does not allow, and the top is not signed off (``signoff/pending``). The chip's
+clock tree must be balanced to the arrival of the signed-off layout, which is not yet
+available; until then these figures are the best estimate.
 
 AXI clock
 ---------
@@ -243,7 +244,10 @@ left about 216 ps ahead of them and flat timing missed setup on ``axi_rdata`` by
 In the rebuilt trial the port's clock arrives 0.8 ps (SS) and 0.7 ps (FF) after the AXI
 registers' mean. On the rebuilt die's clock tree, timed with one corner loaded and placement
 parasitics, every AXI port passed setup and hold at SS and FF (output setup +579.8 ps and hold
-+168.1 ps at SS). The routed trial's flat timing has not yet been read port by port.
++168.1 ps at SS). In flat timing of the fifth closure pass (``make flat-timing`` on the three
+sign-off databases, commit 00ffcf2), the worst AXI output reads +622.4 ps of setup at SS
+(``axi_rvalid``) and +62.5 ps of hold at FF (``axi_bresp[1]``), and the AXI registers' clock
+spreads by 3.5 ps at SS.
 
 Resets
 ------

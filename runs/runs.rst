@@ -449,3 +449,63 @@ sign-off command's figures with the built trees and extracted parasitics, and th
      - 
      - 
      - *Fourth closure pass*
+   * - fifth pass, top on the slice's first-pass views, ECO first pass, sign-off run directly
+     - ``nidd_vrf``
+     - GDS, SIGNOFF FAIL (stale pending rows, record; electrical and levels open)
+     - +3.8
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 617
+     - *Fifth closure pass*
+   * - fifth pass, slice ECO second pass, sign-off
+     - ``vrf_slice``
+     - GDS, SIGNOFF PASS
+     - +1.8
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 3,240
+     - *Fifth closure pass*
+   * - fifth pass, ``make signoff``, control
+     - ``vrf_ctrl``
+     - GDS, SIGNOFF PASS
+     - +0.4
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 1,885
+     - *Fifth closure pass*
+   * - fifth pass, ``make signoff``, top
+     - ``nidd_vrf``
+     - GDS, SIGNOFF FAIL (clocks: port skew 100.4 ps; electrical: 326.5 ps on ``wb_row[1]``)
+     - +12.9
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 639
+     - *Fifth closure pass*
+   * - fifth pass, flat timing of that top, func at SS (hold at FF)
+     - all levels
+     - flat timing, FAIL
+     - -36.5
+     - -41.9
+     - +2.6
+     - 
+     - 
+     - 
+     - *Fifth closure pass*
+   * - fifth pass, late-register rule on that top's routed database, ECO trial
+     - ``nidd_vrf``
+     - ECO first pass; clock reports pass
+     - -19.6
+     - -19.6
+     - -6.5
+     - 0
+     - 
+     - 
+     - *Fifth closure pass*

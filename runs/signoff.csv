@@ -1,18 +1,18 @@
 name,figure,value
 nidd_vrf,bench_dispatch_rate,0.851
-nidd_vrf,cell_area_um2,625.599
+nidd_vrf,cell_area_um2,638.808
 nidd_vrf,core_area_um2,52274.3
 nidd_vrf,die_area_um2,52904.2
 nidd_vrf,excepted_endpoints,150
 nidd_vrf,exceptions,9
-nidd_vrf,hold_slack_ns,-0.010993
+nidd_vrf,hold_slack_ns,0.005588
 nidd_vrf,max_delays_ns,1
 nidd_vrf,period_ns,1
-nidd_vrf,power_mw,290.082
-nidd_vrf,setup_slack_ns,-0.007999
+nidd_vrf,power_mw,290.121
+nidd_vrf,setup_slack_ns,0.012901
 nidd_vrf,synth_cells,2401
 nidd_vrf,timed_endpoints,7206
-nidd_vrf,wire_length_um,102385
+nidd_vrf,wire_length_um,102424
 vrf_ctrl,bench_dispatch_rate,0.851
 vrf_ctrl,cell_area_um2,1885.06
 vrf_ctrl,core_area_um2,2713.63
@@ -27,15 +27,15 @@ vrf_ctrl,synth_cells,14315
 vrf_ctrl,timed_endpoints,8698
 vrf_ctrl,wire_length_um,78434.1
 vrf_slice,bench_dispatch_rate,0.851
-vrf_slice,cell_area_um2,3236.29
+vrf_slice,cell_area_um2,3239.87
 vrf_slice,core_area_um2,10287.6
 vrf_slice,die_area_um2,10749.5
 vrf_slice,excepted_endpoints,0
 vrf_slice,exceptions,4
-vrf_slice,hold_slack_ns,-0.001814
+vrf_slice,hold_slack_ns,0.004698
 vrf_slice,period_ns,1
-vrf_slice,power_mw,69.865
-vrf_slice,setup_slack_ns,0.000918
+vrf_slice,power_mw,69.8465
+vrf_slice,setup_slack_ns,0.001849
 vrf_slice,synth_cells,20968
 vrf_slice,timed_endpoints,16168
-vrf_slice,wire_length_um,186072
+vrf_slice,wire_length_um,186354

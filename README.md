@@ -8,29 +8,27 @@ configuration and conflict statistics sit behind AXI4-Lite. The block is built i
 1.0 GHz as four hardened lane slices (`vrf_slice`), a control partition (`vrf_ctrl`) and top
 logic (`nidd_vrf`), with 32 macros.
 
-![Routed top level of the fourth closure pass, after its ECO](runs/pictures/nidd_vrf_third_routed.png)
+![Routed top level of the fifth closure pass, after its ECO](runs/pictures/nidd_vrf_fifth_routed.png)
 
-The design is **not signed off**. Control (`vrf_ctrl`) gives SIGNOFF PASS: in the third
-rebuild it was routed with the global router weighing each layer's resistance, repaired by the
-ECO stage, which ends with a threshold swap on its extracted wires, and judged whole by the
-sign-off command in both modes (setup +0.4 ps at SS, hold +3.6 ps at FF). The slice
-(`vrf_slice`), with its read pointer clocked from a buffer of its own, now meets setup at SS
-(+0.9 ps on its operand outputs, where it missed by 24.5 ps), but its sign-off fails on the
-port skew at SS (53.9 ps against 50 ps, the tag registers of its ungated branch) and misses hold
-at FF by 1.8 ps on two macro read addresses (fourth closure pass, run on commit 71fe5ee). A
-rebuild from its tree stage with both causes fixed (commit a21c57b) was in its ECO at this
-commit. The top (`nidd_vrf`) was built through `make` on that slice's views and judged whole
-for the first time since the first layout: it fails `grid` (the H-tree's dummy loads had no
-supply) and `crossings` (the scan inputs in func), misses setup by 8.0 ps at SS and hold by
-11.0 ps at FF, and has three slew violations on one long net; its H-tree taps now arrive
-within 5.9 ps at SS. Flat timing across the levels misses setup by 49.8 ps at SS on a
-write-back input and hold by 11.0 ps at FF. Each of these has a fix in the flow at this commit
-(run record *Fourth closure pass*), except the top's `clk` insertion of 609.4 ps at SS behind
-the ECO's clock repeaters, and the top is to be built once more on the slice's new views.
-Every open item is listed in `signoff/pending` with its figure. The run records are *Fourth
-closure pass* (`runs/fourth_pass.rst`), *Third closure rebuild* (`runs/third_rebuild.rst`),
-*Second closure rebuild* (`runs/second_rebuild.rst`), *Closure rebuild* (`runs/closure.rst`)
-and *First layout of every level* (`runs/first_layout.rst`).
+The design is **not signed off**. Both partitions give SIGNOFF PASS in one `make signoff` run
+on commit 00ffcf2 (fifth closure pass): the slice (`vrf_slice`) with setup +1.8 ps at SS and
+hold +4.7 ps at FF after the ECO stage's second pass, and control (`vrf_ctrl`) with +0.4 ps and
++3.6 ps. The top (`nidd_vrf`), built in the same run on those views, ends its ECO at +11.9 ps
+setup and +5.6 ps hold on its own extraction. Its sign-off gives SIGNOFF FAIL, with 27 checks
+passed and two failed: `clocks`, since five of the dispatch station's 332 port registers hang on a leaf net of the
+channel tree 200 um away and arrive 100.4 ps after the port registers' mean at SS (limit 50 ps),
+and `electrical`, with 326.5 ps of slew at SS (limit 320 ps) on the port buffer of `wb_row[1]`,
+which drives the four slices along the south strip. Setup (+12.9 ps at SS), hold (+5.6 ps at
+FF), IR drop (1.54%), DRC, LVS and every other check pass. Flat timing across the levels misses
+setup by 36.5 ps at SS on `wb_row[1]` into the east slice, through the same net. A rule of the ECO that moves such
+registers to a leaf beside them is in the flow from commit 34907af; tried on that top's routed
+database after the run, it brought the clock reports within their limits, and no top built with
+it has been signed off yet (run record, *Late registers*). Every open item is
+listed in `signoff/pending` with its figure. The run records are *Fifth closure pass*
+(`runs/fifth_pass.rst`), *Fourth closure pass* (`runs/fourth_pass.rst`), *Third closure
+rebuild* (`runs/third_rebuild.rst`), *Second closure rebuild* (`runs/second_rebuild.rst`),
+*Closure rebuild* (`runs/closure.rst`) and *First layout of every level*
+(`runs/first_layout.rst`). Release 1.0 has not been made.
 
 The RTL is frozen at commit be952b0. A later change to `rtl/` needs a reason from a report, a
 review or a failing test, named in its commit message.
@@ -49,17 +47,17 @@ that gave it and the commit it was run on. Sign-off figures come from
 | Conflict-free stream | 1 per cycle, at most 9 cycles | 1 per cycle, 6 to 7 cycles | bench `+test=stream` | 048dee1 |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | sign-off `coverage` | slice 9344b6f, control c2a9307 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | top 29 and 20; slice and control pass the sign-off `mutants` check | sign-off `mutants` | 7208048 |
-| Setup at SS, sign-off | WNS 0 | control +0.4 ps (third rebuild); slice +0.9 ps (operand outputs, fourth pass); top -8.0 ps (`dsp_opcode[8]`, fourth pass) | `runs/third_rebuild.rst`, `runs/fourth_pass.rst` | 15ec13a and 2004c5e, 71fe5ee, 71fe5ee |
-| Hold at FF, sign-off | WNS 0 | control +3.6 ps (third rebuild); slice -1.8 ps (two macro read addresses, fourth pass); top -11.0 ps (the dispatch station's scan inputs, fourth pass) | `runs/third_rebuild.rst`, `runs/fourth_pass.rst` | 15ec13a and 2004c5e, 71fe5ee, 71fe5ee |
-| Flat timing with parasitics | met at SS and FF | fourth pass, func at SS: setup -49.8 ps (TNS -135.8 ps, `wb_row[2]` into the east slice), hold -10.3 ps; func at FF: hold -11.0 ps; shift: setup +828.3 ps or more, hold -10.3 ps at SS and -11.0 ps at FF | `runs/fourth_pass.rst` | 71fe5ee |
-| Insertion delay | 600 ps (`clk`), 700 ps (`axi_clk`) | fourth pass, top's clock report at SS: `clk` 542.4 to 609.4 ps (over, behind an ECO clock repeater), `axi_clk` 539.2 to 542.1 ps; flat midpoint up to 568.1 ps | `runs/fourth_pass.rst` | 71fe5ee |
-| Skew | 100 ps, flat across levels | fourth pass: 74.4 ps at SS and 46.0 ps at FF flat (`axi_clk` 2.5 ps); slice 63.7 ps alone (fourth pass), control 37.2 ps alone (third rebuild) | `runs/fourth_pass.rst`, `runs/third_rebuild.rst` | 71fe5ee, 15ec13a |
-| Tap arrivals of the H-tree | within 25 ps | fourth pass, routed top after its ECO: 5.9 ps at SS (177.7 to 183.6 ps, the divider at 179.0 ps) and 3.4 ps at FF | `make clock-report-nidd_vrf-slow`, `-fast`; `runs/fourth_pass.rst` | 71fe5ee |
+| Setup at SS, sign-off | WNS 0 | fifth pass: slice +1.8 ps, control +0.4 ps, top +12.9 ps | `runs/fifth_pass.rst` | 00ffcf2 |
+| Hold at FF, sign-off | WNS 0 | fifth pass: slice +4.7 ps, control +3.6 ps, top +5.6 ps | `runs/fifth_pass.rst` | 00ffcf2 |
+| Flat timing with parasitics | met at SS and FF | fifth pass, func at SS: setup -36.5 ps (`wb_row[1]` into the east slice), hold +7.4 ps; func at FF: setup +161.1 ps, hold +2.6 ps; shift: setup +855.5 ps or more, hold -2.2 ps at SS and -1.8 ps at FF (from `scan_in` ports) | `runs/fifth_pass.rst` | 00ffcf2 |
+| Insertion delay | 600 ps (`clk`), 700 ps (`axi_clk`) | fifth pass, top's clock report at SS: `clk` 517.6 to 651.6 ps (over, five dispatch-station registers on a far leaf net of the channel tree), `axi_clk` 534.8 to 538.9 ps | `runs/fifth_pass.rst` | 00ffcf2 |
+| Skew | 100 ps, flat across levels | fifth pass: top's clock report 134.1 ps at SS and 100.1 ps at FF (over); flat 199.0 ps at SS and 130.4 ps at FF (over: the five late registers against the slices' read-clock registers); slice 42.8 ps and control 37.2 ps alone | `runs/fifth_pass.rst` | 00ffcf2 |
+| Tap arrivals of the H-tree | within 25 ps | fifth pass, routed top after its ECO: 16.7 ps at SS (164.3 to 181.0 ps) and 14.5 ps at FF | `make clock-report-nidd_vrf-slow`, `-fast`; `runs/fifth_pass.rst` | 00ffcf2 |
 | `wclk` early at FF | at least 50 ps | 59.5 to 86.4 ps | `make clock-report-vrf_slice-fast` | d641d6e |
-| Hold buffers | under 10% of cell area | slice 3.29% and top 1.46% (fourth pass, ECO figures and the top's clock report), control 1.31% (third rebuild) | `runs/fourth_pass.rst`, `runs/third_rebuild.rst` | 71fe5ee, 15ec13a |
-| Clock-pin slew at TT, sign-off | 60 ps | slice 34.8 ps (fourth pass), control 23.9 ps (third rebuild); top within its limit (sign-off `clocks` passed) | `runs/fourth_pass.rst`, `runs/third_rebuild.rst` | 71fe5ee, 15ec13a |
-| Static IR drop, sign-off | 1% partitions, 2% top | slice 0.83% (fourth pass), control 0.31% (third rebuild); top not measured (its sign-off `ir` could not run on the dummies without supply), trial 1.55% (own analysis) | `runs/fourth_pass.rst`, `runs/third_rebuild.rst` | 71fe5ee, 15ec13a |
-| Router violations and DRC | none | 0 and DRC clean in both partitions after the ECO (third rebuild, slice again in the fourth pass); top 0 and DRC clean on the deck's 113 of 561 windows (fourth pass) | `runs/third_rebuild.rst`, `runs/fourth_pass.rst` | 2004c5e, 15ec13a, 71fe5ee |
+| Hold buffers | under 10% of cell area | fifth pass: slice 3.41%, top 1.89% (ECO figures), control 1.31% (third rebuild) | `runs/fifth_pass.rst`, `runs/third_rebuild.rst` | 00ffcf2, 15ec13a |
+| Clock-pin slew at TT, sign-off | 60 ps | fifth pass: slice 38.4 ps, control 23.9 ps, top 42.7 ps | `runs/fifth_pass.rst` | 00ffcf2 |
+| Static IR drop, sign-off | 1% partitions, 2% top | fifth pass: slice 0.83%, control 0.31%, top 1.54% | `runs/fifth_pass.rst` | 00ffcf2 |
+| Router violations and DRC | none | fifth pass: 0 at every level; DRC clean in both partitions, top DRC clean on the deck's 113 of 561 windows | `runs/fifth_pass.rst` | 00ffcf2 |
 | Cells as placed (4 slices, control, top) | about 106,000 and 32 macros | 102,762 and 32 macros | `runs/first_synthesis.rst` | 4069b4d |
 | Utilization | 48% slice, 62% control at the start | 48% and 62% at the floorplan, 54.7% and 69.5% routed | `runs/closure.rst` | 4db1593, d641d6e |
 | Die | near 2:1, at most 53,500 um2 | 322.272 x 164.16 um, 1.96:1, 52,904 um2 | `runs/die_outline.rst` | be8d9b5 |
@@ -101,19 +99,19 @@ inputs is unchanged, so a new checkout rebuilds only what its files change.
 
 ## Status
 
-What is closed: control, signed off (SIGNOFF PASS, third rebuild); the specification, the
-interface and both design reviews with the review of the first layout; the RTL of every level, frozen; the bench, with 100% line and branch coverage; the
-reshaped floorplan (die 1.96:1 under the area goal), buffered ports and scan outputs, the grid
-derived from the current per feed point, the partitions' trees built to one latency with clock
-slew under 50 ps, the H-tree with matched taps and the forwarded `axi_aclk`; the ECO stage and
-the hand-off scripts with their failing cases.
+What is closed: both partitions, signed off (SIGNOFF PASS, fifth closure pass); the
+specification, the interface and both design reviews with the reviews of every layout; the RTL
+of every level, frozen; the bench, with 100% line and branch coverage; the reshaped floorplan
+(die 1.96:1 under the area goal), buffered ports and scan outputs, the grid derived from the
+current per feed point (top drop 1.54% in the fourth pass's first top), the partitions' trees
+built to one latency, the H-tree with matched taps (within 16.7 ps at SS) and the forwarded
+`axi_aclk`; the ECO stage with its second pass, and the hand-off scripts with their failing
+cases.
 
-What is open is listed in `signoff/pending`, each row with its figure. In short: the slice's
-operand outputs (-58.3 ps at SS in the second rebuild's sign-off; its third build, with the
-resistance weighting and the threshold swap, was in its ECO at this commit); the top's build on
-the third rebuild's views, its ECO and sign-off, flat timing across the levels (the second
-rebuild's top missed setup by 179.3 ps on its dispatch outputs) and the divider's H-tree tap
-(26 to 28 ps late in the second rebuild, its node since moved). Release 1.0 waits for these.
+What is open is listed in `signoff/pending`, each row with its figure. In short: the top's
+port skew, `clk` insertion and skew behind one far leaf net of its channel tree, the slew on
+`wb_row[1]`'s net along the south strip, and flat timing across the levels on that top. Release
+1.0 and the hand-off views wait for these.
 
 The project's own checks stand beside the sign-off command where it measures nothing: the scan
 shift simulation, the four-state simulation, the floorplan check, the clock and layout reports,
