@@ -70,6 +70,19 @@ proc is_free { row first count } {
   return 1
 }
 
+# The first free run of sites nearest the target site in a row, or nothing.
+proc nearest_free { row target sites count } {
+  for {set step 0} {$step < $count} {incr step} {
+    if { [is_free $row [expr {$target - $step}] $sites] } {
+      return [expr {$target - $step}]
+    }
+    if { [is_free $row [expr {$target + $step}] $sites] } {
+      return [expr {$target + $step}]
+    }
+  }
+  return {}
+}
+
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER} || [[$inst getMaster] isBlock] } {
     continue
@@ -185,16 +198,7 @@ foreach bterm [$block getBTerms] {
     }
     set sites [expr {([[[ord::get_db] findMaster BUFx4_ASAP7_75t_R] getWidth] + $site_width - 1) / $site_width}]
     set target [expr {max(0, min($count - $sites, ([[$inst getBBox] xMin] - $x0) / $site_width))}]
-    for {set step 0} {$step < $count} {incr step} {
-      if { [is_free $row [expr {$target - $step}] $sites] } {
-        set first [expr {$target - $step}]
-        break
-      }
-      if { [is_free $row [expr {$target + $step}] $sites] } {
-        set first [expr {$target + $step}]
-        break
-      }
-    }
+    set first [nearest_free $row $target $sites $count]
     claim $row $first $sites
     set x [expr {($x0 + $first * $site_width) / double($dbu)}]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
@@ -239,17 +243,7 @@ foreach bterm [$block getBTerms] {
     }
     set sites [expr {([[[ord::get_db] findMaster BUFx4_ASAP7_75t_R] getWidth] + $site_width - 1) / $site_width}]
     set target [expr {max(0, min($count - $sites, ($pin_x - $x0) / $site_width - $sites))}]
-    set first {}
-    for {set step 0} {$step < $count} {incr step} {
-      if { [is_free $row [expr {$target - $step}] $sites] } {
-        set first [expr {$target - $step}]
-        break
-      }
-      if { [is_free $row [expr {$target + $step}] $sites] } {
-        set first [expr {$target + $step}]
-        break
-      }
-    }
+    set first [nearest_free $row $target $sites $count]
     if { $first eq {} } {
       utl::warn FLW 2 "No free channel site for the repeater of [$net getName]."
       continue
