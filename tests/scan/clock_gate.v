@@ -1,4 +1,7 @@
-// Model of the kit's integrated clock gate, which has no function in Liberty.
+// Models of the kit's integrated clock gates, which have no function in Liberty. The flow
+// builds its gates as ICGx1 and the clock-tree steps swap them to ICGx4
+// (flow/common/clock_tree.tcl, flow/nidd_vrf/clock_tree.tcl); both drive strengths share one
+// function.
 module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   output GCLK;
   input  ENA;
@@ -14,5 +17,15 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   end
 
   assign GCLK = CLK & enable_latched;
+
+endmodule
+
+module ICGx4_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input  ENA;
+  input  SE;
+  input  CLK;
+
+  ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
 
 endmodule
