@@ -243,6 +243,16 @@ slice's Liberty view and finds it met, so neither the placement's repair nor the
 it. The flat skew counts the five late registers (606.2 ps at SS) against the slices' read-clock
 registers (from 407.3 ps).
 
+The project's other reports in that run: ``make ir-split`` passes, the worst level's sum being
+2.35% of the 3% budget on VSS at ``u_slice_1`` (1.52% at the top, 0.83% its own);
+the layout reports, ``xcheck``, ``coverage`` and the reports' failing cases pass. The clock reports
+of both partitions pass. ``make scan-final-vrf_slice`` and ``scan-final-nidd_vrf`` stopped in
+Icarus: the routed netlists carry ``ICGx4_ASAP7_75t_R``, to which the clock-tree steps have
+swapped the gates since commit d641d6e, and the simulation's model file held only ICGx1, so
+these runs had not compiled on any routed build since then. With the model added (commit
+803afd0) the shift runs on the same databases pass: the slice's 12 chains (longest 272), control's
+10 (longest 211) and the top's 63 with its partitions' routed netlists (longest 272).
+
 .. image:: pictures/nidd_vrf_fifth_routed.png
    :width: 800
 
@@ -286,7 +296,8 @@ Changes from these runs
   20 um of the channel and more than 100 um above their south ports, get a BUFx4 repeater in
   the channel beside the pin (8 in all). The slice gaps have no rows, so the repair could only
   buffer those nets at their south ends. The top's sign-off of this pass no longer lists them.
-- the late-register rule of the ECO, for the top (above).
+- commit 34907af: the late-register rule of the ECO, for the top (above).
+- commit 803afd0: the scan shift simulation models ICGx4 (above).
 
 Open after this record
 ----------------------

@@ -63,7 +63,7 @@ that gave it and the commit it was run on. Sign-off figures come from
 | Die | near 2:1, at most 53,500 um2 | 322.272 x 164.16 um, 1.96:1, 52,904 um2 | `runs/die_outline.rst` | be8d9b5 |
 | Channels between partitions | at most 10 um | 4.32 um and 2.59 um | `runs/die_outline.rst` | be8d9b5 |
 | SLVT share | at most 35% of cells | slice 25.7%, control 11.7% | `make layout-report-LEVEL` | 4db1593, d641d6e |
-| Scan chains | at most 300 flops, inside one partition | 272 slice, 211 control, 103 top; every chain shifts on the placed partitions | `make scan-LEVEL` | 14dd006 |
+| Scan chains | at most 300 flops, inside one partition | 272 slice, 211 control, 103 top; every chain shifts on the placed partitions, and on the routed levels of the fifth pass (the top with 63 chains through its partitions' routed netlists) | `make scan-LEVEL`, `make scan-final-LEVEL`; `runs/fifth_pass.rst` | 14dd006, 803afd0 |
 
 ## Using the repository
 
