@@ -58,7 +58,7 @@ endef
 # The second pass's result replaces the first's only if it is no worse: its worst timing miss
 # (the lower of setup and hold below zero) is smaller, or equal with no more slew violations.
 # Rerouting can move neighbouring long nets: on the fourth closure pass's top, a second pass
-# that repaired 22 cells read -42.5 ps of setup after +3.7 ps in the first.
+# that repaired 22 cells read -42.5 ps of setup after -8.0 ps in the first.
 # $(1) the pass's log folder; sets setup, hold and slew in the shell
 define eco_figures
 	figures=$$(grep '^SWAP FIGURES after' $(1)/vt_swap.log | tail -n 1) && \
