@@ -36,6 +36,8 @@ export MACRO_ROWS_HALO_X = 1.296
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL = $(LEVEL_DIR)/bumps.tcl
+# The scan flops are swapped in, and the dispatch station gets a region for the global placer.
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/post_floorplan.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60

@@ -2,6 +2,17 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_cell BUFx2_ASAP7_75t_R
 
+# The dispatch station's region (station_region.tcl) has served the global placer, which is
+# what spread the station. It goes before legalization: with it, the detailed placer's
+# improvement step stopped (DPL-0400) and so did its placement check (a range error).
+set region [$block findRegion dispatch_station]
+if { $region ne "NULL" } {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 proc port_buffer { bterm } {
   set iterms [[$bterm getNet] getITerms]
   if { [llength $iterms] != 1 } {
@@ -156,6 +167,267 @@ foreach bterm [$block getBTerms] {
 }
 puts [format "Port buffers placed at their ports: %d, farthest %.2f um from its pin" $moved $farthest]
 
+# BROADCAST NETS TO THE SLICES
+# A net that reaches slices on both sides of the die's centre runs along the south strip.
+# - The write-back bank and row inputs reach only the four slices' pins. Their port buffers
+#   become BUFx6f and drive a BUFx6f repeater for each side, midway between that side's slice
+#   pins; the placer's buffers on those nets go, and the three cells are kept from later
+#   repair. In the fifth closure pass's top, wb_row[1]'s port buffer (BUFx3) alone drove pins
+#   up to 160 um away: 326.5 ps of slew at SS after the ECO (limit 320 ps), and -36.5 ps of
+#   setup in flat timing at SS into the east slice's store_row[1], while the top's own timing,
+#   through the slices' views, read the path as met, so that no repair buffered it. On the
+#   global routes of that top and of this layout's trial, the segment from wb_row[1] to the
+#   east slice's pin took 183.6 ps with 351.9 ps of slew at the pin, and 165.1 ps with 52.0 ps.
+# - A gate above the south strip that is fed by a south input port moves beside that port's
+#   buffer, and the placer's buffers on both sides of it go, so that repair buffers its nets
+#   again from there. With the dispatch station in the channel, the placer had put
+#   dispatch_take's gate (dsp_valid and dsp_ready) there too, 140 um above the slices' pins,
+#   and the top's timing on global routes read -14.2 ps into the east slice.
+# The others are left to repair: write_accept, whose gate already stands in the strip, and the
+# nets from above it (the reset, scan_en and test_mode).
+set broadcast_cell BUFx6f_ASAP7_75t_R
+set slice_bottom {}
+set slice_top 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "vrf_slice" } {
+    set slice_top [expr {max($slice_top, [[$inst getBBox] yMax])}]
+    set slice_bottom [[$inst getBBox] yMin]
+  }
+}
+set south_rows {}
+foreach entry $rows {
+  if { [lindex $entry 2] + [lindex $entry 5] <= $slice_bottom } {
+    lappend south_rows $entry
+  }
+}
+set ::broadcast_row [lindex [lsort -integer -index 2 $south_rows] end]
+set die_box [$block getDieArea]
+set die_centre [expr {([$die_box xMin] + [$die_box xMax]) / 2}]
+
+proc is_buffer { inst } {
+  return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+
+# Puts an instance on the free site of the broadcast row nearest x (in database units).
+proc place_in_row { inst x } {
+  lassign $::broadcast_row row x0 y0 site_width count height
+  set sites [expr {([[$inst getMaster] getWidth] + $site_width - 1) / $site_width}]
+  set target [expr {max(0, min($count - $sites, ($x - $x0) / $site_width))}]
+  set first [nearest_free $row $target $sites $count]
+  if { $first eq {} } {
+    utl::error FLW 4 "No free south-strip site for [$inst getName]."
+  }
+  claim $row $first $sites
+  $inst setOrient [$row getOrient]
+  $inst setLocation [expr {$x0 + $first * $site_width}] $y0
+  $inst setPlacementStatus PLACED
+}
+
+# The input port of which an instance is the buffer, or nothing.
+proc port_buffer_of_input { inst } {
+  set input [$inst findITerm A]
+  if { $input eq "NULL" || [$input getNet] eq "NULL" } {
+    return {}
+  }
+  foreach bterm [[$input getNet] getBTerms] {
+    if { [$bterm getIoType] eq "INPUT" } {
+      return $bterm
+    }
+  }
+  return {}
+}
+
+# The output pin of an instance.
+proc output_of { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+# The buffers below a net that the global placer's timing repair inserted, and the slice pins
+# that they reach, by side.
+proc buffer_tree { net centre } {
+  set buffers {}
+  set sides [dict create]
+  set front [list $net]
+  while { [llength $front] } {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set load [$iterm getInst]
+        if { [[$load getMaster] getName] eq "vrf_slice" } {
+          set box [$load getBBox]
+          dict lappend sides [expr {[$box xMin] + [$box xMax] < 2 * $centre ? "west" : "east"}] $iterm
+        } elseif { [is_buffer $load] && [string match place* [$load getName]] } {
+          lappend buffers $load
+          set output [[output_of $load] getNet]
+          if { $output ne "NULL" } {
+            lappend next $output
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [list $buffers $sides]
+}
+
+# A net's south input port, through the placer's buffers: the port's buffer and the buffers
+# between it and the net, or nothing.
+proc south_port_chain { net slice_bottom } {
+  set chain {}
+  for {set depth 0} {$depth < 5} {incr depth} {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![is_buffer [$driver getInst]] } {
+      return {}
+    }
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    if { $input eq "NULL" } {
+      return {}
+    }
+    foreach bterm [$input getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" && [[$bterm getBBox] yCenter] < $slice_bottom } {
+        return [list $inst $chain]
+      }
+    }
+    if { ![string match place* [$inst getName]] } {
+      return {}
+    }
+    lappend chain $inst
+    set net $input
+  }
+  return {}
+}
+
+# Removes the placer's buffers that a list names, and checks that exactly those went.
+proc remove_placer_buffers { insts owner } {
+  if { [llength $insts] == 0 } {
+    return 0
+  }
+  # remove_buffers strips every buffer of the design when its argument matches nothing, so it
+  # gets the names, and the count of buffers is checked after it.
+  set block [ord::get_db_block]
+  set names [lsort -unique [lmap inst $insts {$inst getName}]]
+  set before [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^BUF}]]
+  remove_buffers {*}$names
+  set after [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^BUF}]]
+  if { $before - $after != [llength $names] } {
+    utl::error FLW 6 "remove_buffers took [expr {$before - $after}] buffers for the [llength $names] of $owner."
+  }
+  return [llength $names]
+}
+
+# Sources: the top's gates and registers, and the input ports' buffers.
+set broadcasts {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master getType] ne "CORE" } {
+    continue
+  }
+  if { [is_buffer $inst] && [port_buffer_of_input $inst] eq {} } {
+    continue
+  }
+  set output [output_of $inst]
+  if { $output eq {} || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "SIGNAL" } {
+    continue
+  }
+  lassign [buffer_tree [$output getNet] $die_centre] buffers sides
+  if { [dict size $sides] == 2 } {
+    lappend broadcasts [list $inst $buffers]
+  }
+}
+
+set moved_gates 0
+set removed 0
+set broadcast_repeaters 0
+set kept {}
+foreach entry $broadcasts {
+  lassign $entry source buffers
+  set port [port_buffer_of_input $source]
+  if { $port ne {} } {
+    # A south input port's buffer whose tree reaches only slice pins: the placer's buffers go,
+    # and the port buffer and a repeater for each side drive the pins.
+    if { [[$port getBBox] yCenter] >= $slice_bottom } {
+      continue
+    }
+    set others 0
+    foreach net [concat [list [[output_of $source] getNet]] [lmap inst $buffers {[output_of $inst] getNet}]] {
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if { [$iterm isInputSignal] && [[$load getMaster] getName] ne "vrf_slice" && [lsearch -exact $buffers $load] < 0 } {
+          incr others
+        }
+      }
+    }
+    if { $others } {
+      puts "Broadcast from [$port getName] left to repair: $others loads besides the slices"
+      continue
+    }
+    incr removed [remove_placer_buffers $buffers [$source getName]]
+    if { [[$source getMaster] getName] ne $broadcast_cell } {
+      replace_cell [get_cells [$source getName]] $broadcast_cell
+    }
+    lappend kept [$source getName]
+    set net [[output_of $source] getNet]
+    dict for {side pins} [lindex [buffer_tree $net $die_centre] 1] {
+      if { [llength $pins] < 2 } {
+        continue
+      }
+      set sum 0
+      set names {}
+      foreach iterm $pins {
+        set sum [expr {$sum + [[$iterm getBBox] xCenter]}]
+        lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+      lassign $::broadcast_row row x0 y0 site_width count height
+      set sites [expr {([[[ord::get_db] findMaster $broadcast_cell] getWidth] + $site_width - 1) / $site_width}]
+      set target [expr {max(0, min($count - $sites, ($sum / [llength $pins] - $x0) / $site_width))}]
+      set first [nearest_free $row $target $sites $count]
+      if { $first eq {} } {
+        utl::error FLW 3 "No free south-strip site for the $side repeater of [$net getName]."
+      }
+      claim $row $first $sites
+      set x [expr {($x0 + $first * $site_width) / double($dbu)}]
+      insert_buffer -buffer_cell $broadcast_cell -net [get_nets [$net getName]] -load_pins [get_pins $names] \
+        -location [list $x [expr {$y0 / double($dbu)}]] -buffer_name broadcast_repeater_[incr broadcast_repeaters]
+      lappend kept broadcast_repeater_$broadcast_repeaters
+    }
+  } elseif { ![is_buffer $source] && [[$source getBBox] yMin] >= $slice_bottom } {
+    # A gate above the south strip, fed by a south input port: it moves beside that port's
+    # buffer, and the placer's buffers on both sides of it go, so that repair buffers its
+    # nets again from there.
+    foreach iterm [$source getITerms] {
+      if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      set feed [south_port_chain [$iterm getNet] $slice_bottom]
+      if { $feed eq {} } {
+        continue
+      }
+      lassign $feed port_inst chain
+      set box [$port_inst getBBox]
+      place_in_row $source [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr removed [remove_placer_buffers [concat $buffers $chain] [$source getName]]
+      incr moved_gates
+      puts "Broadcast gate [$source getName] ([[$source getMaster] getName]) moved beside [$port_inst getName]"
+      break
+    }
+  }
+}
+# A cell that is not to be touched is skipped by global_connect, so they get their supply first.
+if { [llength $kept] } {
+  global_connect
+  set_dont_touch [get_cells $kept]
+}
+puts "Broadcasts to the slices: [llength $broadcasts], gates moved beside their south ports: $moved_gates, placer buffers removed: $removed, repeaters: $broadcast_repeaters"
+
 # CHANNEL REPEATERS
 # A south port whose logic lies above the slices gets a repeater in the channel, straight above
 # its port buffer. The jump over the slice is then one straight stage, and repair_design buffers
@@ -187,21 +459,32 @@ foreach bterm [$block getBTerms] {
     if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] eq [[$bterm getNet] getName] } {
       continue
     }
+    # An output port's logic, or an input port's loads, above the slices. For an input port,
+    # only the loads above the slices go behind the repeater: a gate in the south strip stays
+    # on the port buffer.
     set north 0
+    set loads {}
     foreach other [$net getITerms] {
       if { [[[$other getInst] getBBox] yMin] > $slice_top } {
         set north 1
+        if { [$other isInputSignal] } {
+          lappend loads [[$other getInst] getName]/[[$other getMTerm] getName]
+        }
       }
     }
     if { !$north } {
       continue
+    }
+    set load_pins {}
+    if { [$bterm getIoType] eq "INPUT" } {
+      set load_pins [list -load_pins [get_pins $loads]]
     }
     set sites [expr {([[[ord::get_db] findMaster BUFx4_ASAP7_75t_R] getWidth] + $site_width - 1) / $site_width}]
     set target [expr {max(0, min($count - $sites, ([[$inst getBBox] xMin] - $x0) / $site_width))}]
     set first [nearest_free $row $target $sites $count]
     claim $row $first $sites
     set x [expr {($x0 + $first * $site_width) / double($dbu)}]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] {*}$load_pins \
       -location [list $x [expr {$y0 / double($dbu)}]] -buffer_name channel_repeater_[incr repeaters]
   }
 }
