@@ -433,13 +433,7 @@ puts "Broadcasts to the slices: [llength $broadcasts], gates moved beside their 
 # its port buffer. The jump over the slice is then one straight stage, and repair_design buffers
 # the rest along the channel's rows. Left to itself it put those repeaters over the slices,
 # where legalization pulled them to either end and left stages of 300 um.
-set slice_top 0
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] eq "vrf_slice" } {
-    set slice_top [expr {max($slice_top, [[$inst getBBox] yMax])}]
-    set slice_bottom [[$inst getBBox] yMin]
-  }
-}
+# slice_top and slice_bottom are those of the broadcast section above.
 set channel_rows {}
 foreach entry $rows {
   if { [lindex $entry 2] > $slice_top } {
