@@ -498,9 +498,55 @@ record *Closure rebuild*.
        of setup in flat timing into the east slice. The top's own timing, through the slice's
        Liberty view, reads the path as met, so no repair buffered it.
      - high
-     - None yet. The write-back inputs that every slice takes need a buffer tree along the
-       south strip, one branch a slice pair, built with the port buffers.
-     - Sign-off's ``electrical`` check and flat timing at SS.
+     - The write-back bank and row ports get BUFx6f port buffers and a BUFx6f repeater for
+       each slice pair in the south strip, kept from later repair; the placer's buffers on
+       those nets are removed (``flow/nidd_vrf/port_buffers.tcl``, commit e4ac682). On global
+       routes the segment from ``wb_row[1]`` to the east slice's pin went from 183.6 ps with
+       351.9 ps of slew at the pin to 165.1 ps with 52.0 ps.
+     - Sign-off's ``electrical`` check and flat timing at SS (run record *Sixth closure
+       pass*).
+   * - L42
+     - The global placer spread the dispatch station's 245 registers over the whole channel and
+       both flanks, although control's select outputs and the dispatch ports both stand within
+       30 um of the die's centre. The opcode entries stood in the east flank, so the read
+       pointer's fanout crossed 135 um of channel to their head multiplexers and the outputs
+       crossed back before their 143 um drop to the ports; the channel tree's leaves that served
+       them reached 200 um. This is the cause of L36 and L40 and of the ``dsp_opcode[6]`` miss
+       with the late-register rule (-11.4 ps).
+     - high
+     - The station's registers and the gates from them to the dispatch outputs get an
+       inclusive region over the channel's centre (x 101 to 221 um) for the global placer only
+       (``flow/nidd_vrf/station_region.tcl``, commit e4ac682). The region goes before
+       legalization, since the detailed placer's improvement step and its placement check
+       stopped on it (DPL-0400, a range error).
+     - Trial of the layout on the fifth pass's views and the run of this pass: no top register
+       more than 50 ps after the register mean after the tree (124 before); worst setup on
+       global routes +0.8 ps (-9.6 ps before). Sign-off in run record *Sixth closure pass*.
+   * - L43
+     - With the station in the channel, the placer put ``dispatch_take``'s gate (``dsp_valid``
+       and ``dsp_ready``) beside it, 140 um above the slices' pins, with its buffers over the
+       slices: -14.2 ps into the east slice on global routes.
+     - medium
+     - A gate that broadcasts to slices on both sides of the centre and is fed by a south
+       input port moves beside that port's buffer, and the placer's buffers on both sides of it
+       are removed, so that repair buffers its nets from there
+       (``flow/nidd_vrf/port_buffers.tcl``). ``remove_buffers`` strips every buffer when its
+       argument matches nothing, so the script counts the buffers before and after and stops
+       on any difference.
+     - Global routes of the trial: no ``dispatch_take`` path among the worst (+17 ps or more);
+       run record *Sixth closure pass*.
+   * - L44
+     - The ECO stage keeps its second pass's result when the ECO's own figures for it are no
+       worse, and those come from a session with both corners loaded, which makes hold from
+       ``axi_clk`` into ``clk`` look harder than it is. On the sixth pass's top, the first pass
+       read -6.0 ps of hold there and the second -0.4 ps, so the stage kept the second. The
+       sign-off command then missed hold by 0.4 ps at FF on one scan input
+       (``u_dispatch_station.entry_valid[3]`` to ``station_entry[1]``'s SI), while on a copy of
+       the first pass's database every timing check passed (+2.4 ps of hold at FF).
+     - medium
+     - None yet. The choice between the passes needs figures that sign-off would give: each
+       corner in a session of its own, as the partitions' views are written.
+     - Run record *Sixth closure pass*.
    * - L37
      - The slice's second ECO pass stopped twice with a segmentation fault in OpenROAD at its
        first cell swap: ``repair_timing`` takes detailed-routing parasitics when every net is

@@ -509,3 +509,63 @@ sign-off command's figures with the built trees and extracted parasitics, and th
      - 
      - 
      - *Fifth closure pass*
+   * - sixth pass, top placement trial on the fifth pass's views, global route
+     - ``nidd_vrf``
+     - global route (flow's timing, SS)
+     - +0.8
+     - 0
+     - +15.7
+     - 0
+     - 
+     - 
+     - *Sixth closure pass*
+   * - sixth pass, ``make signoff``, slice (ECO stage's two passes)
+     - ``vrf_slice``
+     - GDS, SIGNOFF PASS
+     - +1.8
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 3,240
+     - *Sixth closure pass*
+   * - sixth pass, ``make signoff``, control
+     - ``vrf_ctrl``
+     - GDS, SIGNOFF PASS
+     - +0.4
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 1,885
+     - *Sixth closure pass*
+   * - sixth pass, ``make signoff``, top (ECO's second pass kept)
+     - ``nidd_vrf``
+     - GDS; sign-off ``slack`` FAIL (hold -0.4 ps at FF), DRC still running at the record
+     - +17.8 (ECO)
+     - 0
+     - -0.4
+     - 0
+     - 
+     - 599
+     - *Sixth closure pass*
+   * - sixth pass, copy of the top's ECO first pass, whole sign-off outside ``make``
+     - ``nidd_vrf``
+     - GDS; SIGNOFF FAIL on ``record`` alone (29 checks passed)
+     - +5.7
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 597
+     - *Sixth closure pass*
+   * - sixth pass, flat timing of that copy, func at SS (hold at FF)
+     - all levels
+     - flat timing, FAIL
+     - -34.1
+     - -257.7
+     - -5.5
+     - 
+     - 
+     - 
+     - *Sixth closure pass*

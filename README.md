@@ -8,27 +8,29 @@ configuration and conflict statistics sit behind AXI4-Lite. The block is built i
 1.0 GHz as four hardened lane slices (`vrf_slice`), a control partition (`vrf_ctrl`) and top
 logic (`nidd_vrf`), with 32 macros.
 
-![Routed top level of the fifth closure pass, after its ECO](runs/pictures/nidd_vrf_fifth_routed.png)
+![Routed top level of the sixth closure pass, after its ECO's first pass](runs/pictures/nidd_vrf_sixth_routed.png)
 
-The design is **not signed off**. Both partitions give SIGNOFF PASS in one `make signoff` run
-on commit 00ffcf2 (fifth closure pass): the slice (`vrf_slice`) with setup +1.8 ps at SS and
-hold +4.7 ps at FF after the ECO stage's second pass, and control (`vrf_ctrl`) with +0.4 ps and
-+3.6 ps. The top (`nidd_vrf`), built in the same run on those views, ends its ECO at +11.9 ps
-setup and +5.6 ps hold on its own extraction. Its sign-off gives SIGNOFF FAIL, with 27 checks
-passed and two failed: `clocks`, since five of the dispatch station's 332 port registers hang on a leaf net of the
-channel tree 200 um away and arrive 100.4 ps after the port registers' mean at SS (limit 50 ps),
-and `electrical`, with 326.5 ps of slew at SS (limit 320 ps) on the port buffer of `wb_row[1]`,
-which drives the four slices along the south strip. Setup (+12.9 ps at SS), hold (+5.6 ps at
-FF), IR drop (1.54%), DRC, LVS and every other check pass. Flat timing across the levels misses
-setup by 36.5 ps at SS on `wb_row[1]` into the east slice, through the same net. A rule of the ECO that moves such
-registers to a leaf beside them is in the flow from commit 34907af; tried on that top's routed
-database after the run, it brought the clock reports within their limits, and no top built with
-it has been signed off yet (run record, *Late registers*). Every open item is
-listed in `signoff/pending` with its figure. The run records are *Fifth closure pass*
-(`runs/fifth_pass.rst`), *Fourth closure pass* (`runs/fourth_pass.rst`), *Third closure
-rebuild* (`runs/third_rebuild.rst`), *Second closure rebuild* (`runs/second_rebuild.rst`),
-*Closure rebuild* (`runs/closure.rst`) and *First layout of every level*
-(`runs/first_layout.rst`). Release 1.0 has not been made.
+The design is **not signed off**. In the sixth closure pass (`make signoff` on commit e4ac682,
+run record *Sixth closure pass*, `runs/sixth_pass.rst`), both partitions give SIGNOFF PASS with
+the fifth pass's figures: the slice (`vrf_slice`) with setup +1.8 ps at SS and hold +4.7 ps at
+FF, its ECO stage's two passes run by the stage itself, and control (`vrf_ctrl`) with +0.4 ps
+and +3.6 ps. The top (`nidd_vrf`) was rebuilt with the dispatch station placed in the channel's
+centre and the write-back inputs buffered along the south strip, the causes of the fifth pass's
+two failed top checks. On the database of its ECO's first pass, the sign-off command's `clocks`,
+`electrical` and `slack` checks pass (setup +5.7 ps at SS, hold +2.4 ps at FF, port skew 17.9 ps
+against 50 ps, no slew violation), and the top's clock reports pass at SS and FF (`clk` up to
+585.2 ps), and its whole sign-off outside `make` fails only on `record`, the comparison with the
+fifth pass's figures that a `--record` run renews. The ECO stage kept its second pass instead,
+whose sign-off in `make signoff` misses hold by 0.4 ps at FF on one scan input (its DRC was still
+running when the record was committed). Flat timing across the levels still fails: setup -34.1 ps at SS on `dsp_opcode[8]`
+and hold -11.8 ps at SS (-5.5 ps at FF) from `in_lane_mask[5]`, since the top's registers arrive
+30 to 44 ps after the slices' in flat timing (the top's trees exceed their latency target);
+`wb_row[1]`, -36.5 ps in the fifth pass, now passes by 92.1 ps. Every open item is listed in
+`signoff/pending` with its figure. The run records are *Sixth closure pass*
+(`runs/sixth_pass.rst`), *Fifth closure pass* (`runs/fifth_pass.rst`), *Fourth closure pass*
+(`runs/fourth_pass.rst`), *Third closure rebuild* (`runs/third_rebuild.rst`), *Second closure
+rebuild* (`runs/second_rebuild.rst`), *Closure rebuild* (`runs/closure.rst`) and *First layout
+of every level* (`runs/first_layout.rst`). Release 1.0 has not been made.
 
 The RTL is frozen at commit be952b0. A later change to `rtl/` needs a reason from a report, a
 review or a failing test, named in its commit message.
@@ -47,15 +49,15 @@ that gave it and the commit it was run on. Sign-off figures come from
 | Conflict-free stream | 1 per cycle, at most 9 cycles | 1 per cycle, 6 to 7 cycles | bench `+test=stream` | 048dee1 |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | sign-off `coverage` | slice 9344b6f, control c2a9307 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | top 29 and 20; slice and control pass the sign-off `mutants` check | sign-off `mutants` | 7208048 |
-| Setup at SS, sign-off | WNS 0 | fifth pass: slice +1.8 ps, control +0.4 ps, top +12.9 ps | `runs/fifth_pass.rst` | 00ffcf2 |
-| Hold at FF, sign-off | WNS 0 | fifth pass: slice +4.7 ps, control +3.6 ps, top +5.6 ps | `runs/fifth_pass.rst` | 00ffcf2 |
-| Flat timing with parasitics | met at SS and FF | fifth pass, func at SS: setup -36.5 ps (`wb_row[1]` into the east slice), hold +7.4 ps; func at FF: setup +161.1 ps, hold +2.6 ps; shift: setup +855.5 ps or more, hold -2.2 ps at SS and -1.8 ps at FF (from `scan_in` ports) | `runs/fifth_pass.rst` | 00ffcf2 |
-| Insertion delay | 600 ps (`clk`), 700 ps (`axi_clk`) | fifth pass, top's clock report at SS: `clk` 517.6 to 651.6 ps (over, five dispatch-station registers on a far leaf net of the channel tree), `axi_clk` 534.8 to 538.9 ps | `runs/fifth_pass.rst` | 00ffcf2 |
-| Skew | 100 ps, flat across levels | fifth pass: top's clock report 134.1 ps at SS and 100.1 ps at FF (over); flat 199.0 ps at SS and 130.4 ps at FF (over: the five late registers against the slices' read-clock registers); slice 42.8 ps and control 37.2 ps alone | `runs/fifth_pass.rst` | 00ffcf2 |
-| Tap arrivals of the H-tree | within 25 ps | fifth pass, routed top after its ECO: 16.7 ps at SS (164.3 to 181.0 ps) and 14.5 ps at FF | `make clock-report-nidd_vrf-slow`, `-fast`; `runs/fifth_pass.rst` | 00ffcf2 |
+| Setup at SS, sign-off | WNS 0 | sixth pass: slice +1.8 ps, control +0.4 ps; top +5.7 ps (whole sign-off of a copy of its ECO's first pass, outside `make`) | `runs/sixth_pass.rst` | e4ac682 |
+| Hold at FF, sign-off | WNS 0 | sixth pass: slice +4.7 ps, control +3.6 ps; top +2.4 ps on the copy of its ECO's first pass, and -0.4 ps (one scan input) in `make signoff` on the second pass that the ECO stage kept | `runs/sixth_pass.rst` | e4ac682 |
+| Flat timing with parasitics | met at SS and FF | sixth pass, on the top's ECO first pass: func at SS setup -34.1 ps (`dsp_opcode[8]`), hold -11.8 ps (`in_lane_mask[5]`); func at FF setup +186.0 ps, hold -5.5 ps; shift setup +858.3 ps or more, hold -23.0 ps at SS (`scan_in[1]`) and -5.5 ps at FF | `runs/sixth_pass.rst` | e4ac682 |
+| Insertion delay | 600 ps (`clk`), 700 ps (`axi_clk`) | sixth pass, top's clock report at SS on its ECO's first pass: `clk` 551.6 to 585.2 ps, `axi_clk` 534.0 to 539.9 ps | `runs/sixth_pass.rst` | e4ac682 |
+| Skew | 100 ps, flat across levels | sixth pass: top's clock report 33.6 ps at SS and 22.5 ps at FF; sign-off port skew 17.9 ps at SS (limit 50 ps); flat 136.0 ps at SS (over: the slices' macro read clocks against the top's latest register) and 90.7 ps at FF; slice 42.8 ps and control 37.2 ps alone | `runs/sixth_pass.rst`, `runs/fifth_pass.rst` | e4ac682, 00ffcf2 |
+| Tap arrivals of the H-tree | within 25 ps | sixth pass, top after its ECO's first pass: 20.9 ps at SS (165.0 to 185.8 ps) and 15.9 ps at FF | `make clock-report-nidd_vrf-slow`, `-fast`; `runs/sixth_pass.rst` | e4ac682 |
 | `wclk` early at FF | at least 50 ps | 59.5 to 86.4 ps | `make clock-report-vrf_slice-fast` | d641d6e |
-| Hold buffers | under 10% of cell area | fifth pass: slice 3.41%, top 1.89% (ECO figures), control 1.31% (third rebuild) | `runs/fifth_pass.rst`, `runs/third_rebuild.rst` | 00ffcf2, 15ec13a |
-| Clock-pin slew at TT, sign-off | 60 ps | fifth pass: slice 38.4 ps, control 23.9 ps, top 42.7 ps | `runs/fifth_pass.rst` | 00ffcf2 |
+| Hold buffers | under 10% of cell area | sixth pass: top 2.04% (clock report); fifth pass: slice 3.41%; third rebuild: control 1.31% | `runs/sixth_pass.rst`, `runs/fifth_pass.rst`, `runs/third_rebuild.rst` | e4ac682, 00ffcf2, 15ec13a |
+| Clock-pin slew at TT, sign-off | 60 ps | sixth pass: top 42.5 ps; fifth pass: slice 38.4 ps, control 23.9 ps | `runs/sixth_pass.rst`, `runs/fifth_pass.rst` | e4ac682, 00ffcf2 |
 | Static IR drop, sign-off | 1% partitions, 2% top | fifth pass: slice 0.83%, control 0.31%, top 1.54% | `runs/fifth_pass.rst` | 00ffcf2 |
 | Router violations and DRC | none | fifth pass: 0 at every level; DRC clean in both partitions, top DRC clean on the deck's 113 of 561 windows | `runs/fifth_pass.rst` | 00ffcf2 |
 | Cells as placed (4 slices, control, top) | about 106,000 and 32 macros | 102,762 and 32 macros | `runs/first_synthesis.rst` | 4069b4d |
