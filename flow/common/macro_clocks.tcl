@@ -156,3 +156,73 @@ foreach entry $macro_pins {
     error "$pin_name is early by only [format %.1f $fast_offset] ps at the fast corner"
   }
 }
+
+# READ CLOCK TRIM
+# Timing repair and legalization move the registers' mean arrival after the sources above are
+# chosen: in the seventh closure pass's slice from 309.0 to 327.6 ps at the slow corner. Its
+# routed read clocks then arrived 9 to 74 ps ahead of the slice's register mean in flat timing
+# (runs/seventh_pass.rst), and the earliest of them set the flat skew, 114.1 ps on the trial
+# with the slice gaps, over its 100 ps limit. Some read clocks have no later tree net ahead of
+# the gates near them. post_cts.tcl therefore calls this after timing repair and legalization:
+# a read clock still early by more than the tolerance gets a buffer in series ahead of its own
+# buffer, one a round, until it is within. The write clocks stay early on purpose.
+proc trim_read_clocks {} {
+  set block [ord::get_db_block]
+  set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set tolerance 8.0
+  set pads 0
+  for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    set mean [expr {[mean_clock_arrival clk slow] * [sta::time_ui_sta 1] * 1e12}]
+    set added 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set pin_name [$inst getName]/rclk
+      set offset [expr {$mean - [arrival_ps $pin_name slow]}]
+      if {$offset <= $tolerance} {
+        continue
+      }
+      set buffer [$block findInst [$inst getName]_rclk_buffer]
+      if {$buffer eq "NULL"} {
+        error "No read clock buffer for $pin_name"
+      }
+      set input [$buffer findITerm A]
+      set source [$input getNet]
+      set pad [odb::dbInst_create $block $pad_master [$inst getName]_rclk_pad$round]
+      lassign [$buffer getLocation] x y
+      $pad setLocation $x $y
+      $pad setPlacementStatus PLACED
+      set net [odb::dbNet_create $block [$inst getName]_rclk_pad_net$round]
+      $net setSigType CLOCK
+      [$pad findITerm A] connect $source
+      [$pad findITerm Y] connect $net
+      $input disconnect
+      $input connect $net
+      incr added
+      incr pads
+    }
+    if {$added == 0} {
+      break
+    }
+  }
+  global_connect
+  estimate_parasitics -placement
+  set mean [expr {[mean_clock_arrival clk slow] * [sta::time_ui_sta 1] * 1e12}]
+  set worst 0.0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin_name [$inst getName]/rclk
+    set offset [expr {$mean - [arrival_ps $pin_name slow]}]
+    set worst [expr {max($worst, $offset)}]
+    puts [format "Read clock %-28s early by %6.1f ps slow after trim" $pin_name $offset]
+  }
+  puts [format "Read clock trim: %d buffers, register mean %.1f ps slow" $pads $mean]
+  if {$worst > $tolerance} {
+    error [format "A read clock is still early by %.1f ps after the trim" $worst]
+  }
+  return $pads
+}

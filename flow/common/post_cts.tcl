@@ -155,6 +155,17 @@ detailed_placement
 check_placement -verbose
 global_connect
 
+# READ CLOCK TRIM
+# After repair the registers' mean is where it stays, so the read clocks are trimmed to it
+# (macro_clocks.tcl). Their later edge takes hold margin from the macros' read inputs, which
+# are repaired again.
+if {[trim_read_clocks] > 0} {
+  repair_timing_helper -hold
+  detailed_placement
+  check_placement -verbose
+  global_connect
+}
+
 # ROOT PADDING
 # Every partition brings its registers' mean clock arrival up to one target, so that the top's
 # H-tree can tap the slice and control alike. The target is the slice's own tree, which needs
