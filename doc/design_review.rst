@@ -607,8 +607,22 @@ record *Closure rebuild*.
        path passes (hold +3.8 ps at FF in func, +1.3 ps in shift), so the hold misses follow
        the routed tap net; the flat skew stays at 114.1 ps, since each slice alone spans
        100.7 ps from its earliest read clock to its latest register, which needs a slice
-       rebuild with its read clocks nearer its registers.
+       rebuild with its read clocks nearer its registers (L48).
      - Flat timing, run record *Seventh closure pass*.
+   * - L48
+     - The slice's tree step chose each macro read clock's source among the tree nets ahead
+       of the clock gates before timing repair, which then moved the register mean from
+       309.0 to 327.6 ps at SS; three read clocks had no later net near them. On the seventh
+       pass's global route the read clocks arrived from 66.8 ps before to 9.0 ps after the
+       register mean at SS, and routed, in flat timing, 9 to 74 ps before it: the earliest set
+       the flat skew (114.1 ps on the trial of L46).
+     - medium
+     - After timing repair and legalization, a read clock still early by more than 8 ps gets
+       BUFx2 pads ahead of its own buffer, one a round, and the macros' inputs are repaired
+       for hold again (``flow/common/macro_clocks.tcl``, ``trim_read_clocks``, commit b07cb44).
+     - Trial on the seventh pass's placed slice: 7 pads and 34 hold buffers; on its global
+       route (no overflow) the read clocks arrive from 4.2 ps before to 8.8 ps after the
+       register mean at SS. The full rebuild is the release run.
    * - L37
      - The slice's second ECO pass stopped twice with a segmentation fault in OpenROAD at its
        first cell swap: ``repair_timing`` takes detailed-routing parasitics when every net is

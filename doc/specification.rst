@@ -289,7 +289,10 @@ The macros need 50 ps of hold on their write pins (55 ps with the derate of the 
 plus 10 ps of uncertainty). Each macro's ``wclk`` is therefore taken early, by at least 50 ps at
 the fast corner and about 90 ps at the slow corner, which the short local write path affords.
 ``rclk`` stays on the register tree, because the read address comes from control, 250 um away,
-and the grant path needs every picosecond.
+and the grant path needs every picosecond. Each ``rclk`` is aimed at the slice's register mean
+clock arrival and, once the tree is repaired and legalized, delayed by buffers until it is no
+more than 8 ps ahead of that mean at the slow corner, so that the read clocks stay
+inside the 100 ps flat skew.
 
 Clock forwarding
 ~~~~~~~~~~~~~~~~
