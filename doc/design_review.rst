@@ -622,7 +622,10 @@ record *Closure rebuild*.
        for hold again (``flow/common/macro_clocks.tcl``, ``trim_read_clocks``, commit b07cb44).
      - Trial on the seventh pass's placed slice: 7 pads and 34 hold buffers; on its global
        route (no overflow) the read clocks arrive from 4.2 ps before to 8.8 ps after the
-       register mean at SS. The full rebuild is the release run.
+       register mean at SS. Routed in the eighth pass, on the slice's own extraction: from
+       10.9 ps before to 9.7 ps after the register mean, and the slice spans 36.9 ps from its
+       earliest register or read clock to its latest register (run record *Eighth closure
+       pass*). Flat timing of that pass has not run yet.
    * - L37
      - The slice's second ECO pass stopped twice with a segmentation fault in OpenROAD at its
        first cell swap: ``repair_timing`` takes detailed-routing parasitics when every net is

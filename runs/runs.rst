@@ -659,3 +659,33 @@ sign-off command's figures with the built trees and extracted parasitics, and th
      - 
      - 
      - *Seventh closure pass*
+   * - eighth pass, trial: read clocks trimmed (b07cb44), slice's global route on the seventh pass's placement
+     - ``vrf_slice``
+     - global route, no overflow; read clocks 4.2 ps before to 8.8 ps after the register mean
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - *Eighth closure pass*
+   * - eighth pass, ``make signoff`` from a clean checkout of b07cb44, slice routed (before its ECO)
+     - ``vrf_slice``
+     - detailed route, clean; ECO as routed
+     - -29.5
+     - -575.2
+     - -2.1
+     - 0
+     - 0
+     - 
+     - *Eighth closure pass*
+   * - eighth pass, the same run, control, ``signoff run --release``
+     - ``vrf_ctrl``
+     - GDS; SIGNOFF PASS (26 checks)
+     - +0.4
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 1,885
+     - *Eighth closure pass*
