@@ -59,7 +59,16 @@ Slice (``vrf_slice``):
   violations again, ended clean.
 - ECO, first pass, in its four one-corner sessions: setup -5.8 ps at SS and hold -3.5 ps at FF
   in both modes, so the stage started a second pass on that pass's extraction.
-  The second pass had not finished when the run was stopped.
+- ECO, second pass, on the first pass's extraction: setup -7.3 ps at SS, hold +2.2 ps at FF,
+  so the stage kept the first pass (the second's figures are worse).
+- ``make signoff-vrf_slice`` in the run: **SIGNOFF FAIL** (25 checks passed; failed ``slack``:
+  setup -5.8 ps at SS on ``operand1[3]`` from ``read_pointer[1]``, against the 716 ps output
+  budget, five operand outputs short; hold -3.6 ps at FF on scan inputs of the slots, five
+  endpoints). Power 69.86 mW, cell area 3,234.1 um2, 185,770 um of wire; DRC, LVS, IR and the
+  clock and electrical checks pass. The operand outputs were repaired to +10.6 ps on placement
+  estimates and came out 16 ps worse once routed, after a route that had rerouted every signal
+  net. In the sixth pass, whose first route had stopped once on DRT-1231 and needed no full
+  reroute, the second pass reached +1.8 ps.
 
 Control (``vrf_ctrl``): every stage repeated the seventh pass's database; its ECO read the same
 four sessions (setup +0.4 ps at SS, hold +3.6 ps at FF). ``signoff run signoff/vrf_ctrl.toml
@@ -69,7 +78,17 @@ four sessions (setup +0.4 ps at SS, hold +3.6 ps at FF). ``signoff run signoff/v
 State of the run
 ----------------
 
-The run was stopped while the slice's ECO stage ran its second pass, so the slice has no
-sign-off run, and the top, flat timing and the reports have not run. The stages that had
-finished keep their results, stamped with the hash of their inputs, and the run goes on from
-the slice's ECO stage in the same checkout.
+The run was stopped at 17:12, five hours in, while the top was being routed on the slice's
+first-pass views; the top's ECO stage, its sign-off, flat timing and the project's reports have
+not run, so the flat skew with the trimmed read clocks is not measured yet. The stages that had
+finished keep their results, stamped with the hash of their inputs.
+
+Open after this pass
+--------------------
+
+- The slice's ECO misses by a few ps (above). Its first-pass route fell back to a full reroute
+  after three DRT-1231 stops, and the operand outputs lost 16 ps between the repair's estimate
+  and the route. A larger setup margin for the slice's ECO, or a third pass, is to be tried on
+  this run's routed slice.
+- A clean ``make signoff`` takes about eight hours from an empty ``build/``: the slice's ECO alone
+  took 3 hours 24 minutes here, 2 hours of it in its first pass's route.

@@ -689,3 +689,13 @@ sign-off command's figures with the built trees and extracted parasitics, and th
      - 0
      - 1,885
      - *Eighth closure pass*
+   * - eighth pass, the same run, slice after its ECO (first pass kept), ``make signoff-vrf_slice``
+     - ``vrf_slice``
+     - GDS; SIGNOFF FAIL, 25 checks passed, failed ``slack``
+     - -5.8
+     - 
+     - -3.6
+     - 0
+     - 0
+     - 3,234
+     - *Eighth closure pass*

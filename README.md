@@ -34,14 +34,16 @@ rebuild* (`runs/third_rebuild.rst`), *Second closure rebuild* (`runs/second_rebu
 *Closure rebuild* (`runs/closure.rst`) and *First layout of every level*
 (`runs/first_layout.rst`). Release 1.0 has not been made.
 
-An eighth closure pass is under way: `make signoff` from a clean checkout of commit b07cb44
-(run record *Eighth closure pass*, `runs/eighth_pass.rst`), which trims the slices' macro read
-clocks to their registers' mean after timing repair and takes in the slice-gap routing of commit
+An eighth closure pass followed: `make signoff` from a clean checkout of commit b07cb44 (run
+record *Eighth closure pass*, `runs/eighth_pass.rst`), which trims the slices' macro read clocks
+to their registers' mean after timing repair and takes in the slice-gap routing of commit
 f1f167e. In it, control repeated its databases and gives **SIGNOFF PASS** with
-`signoff run --release`; the slice's routed read clocks stand within 11 ps of its register mean,
+`signoff run --release`. The slice's routed read clocks stand within 11 ps of its register mean,
 so that the slice spans 36.9 ps from its earliest read clock or register to its latest register
-(100.7 ps in the seventh pass); the run was stopped before the slice's ECO stage and the top had
-finished, and its remaining stages have not run.
+(100.7 ps in the seventh pass), but its ECO stage left setup -5.8 ps at SS on the operand outputs
+and hold -3.6 ps at FF, and its sign-off gives **SIGNOFF FAIL** on `slack` alone (25 checks
+passed). The run was stopped while the top was being routed; the top's ECO and sign-off, flat
+timing and the reports of this pass have not run.
 
 The RTL is frozen at commit be952b0. A later change to `rtl/` needs a reason from a report, a
 review or a failing test, named in its commit message.
