@@ -62,11 +62,11 @@ that gave it and the commit it was run on. Sign-off figures come from
 | Conflict-free stream | 1 per cycle, at most 9 cycles | 1 per cycle, 6 to 7 cycles | bench `+test=stream` | 048dee1 |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | sign-off `coverage` | slice 9344b6f, control c2a9307 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | top 29 and 20; slice and control pass the sign-off `mutants` check | sign-off `mutants` | 7208048 |
-| Setup at SS, sign-off | WNS 0 | seventh pass: slice +1.8 ps, control +0.4 ps, top +9.7 ps | `runs/seventh_pass.rst` | 8583d83 |
-| Hold at FF, sign-off | WNS 0 | seventh pass: slice +4.7 ps, control +3.6 ps, top +4.2 ps | `runs/seventh_pass.rst` | 8583d83 |
+| Setup at SS, sign-off | WNS 0 | seventh pass: slice +1.8 ps, control +0.4 ps, top +9.7 ps; eighth pass: slice -5.8 ps (operand outputs), control +0.4 ps, top not run | `runs/seventh_pass.rst`, `runs/eighth_pass.rst` | 8583d83, b07cb44 |
+| Hold at FF, sign-off | WNS 0 | seventh pass: slice +4.7 ps, control +3.6 ps, top +4.2 ps; eighth pass: slice -3.6 ps (slot scan inputs), control +3.6 ps, top not run | `runs/seventh_pass.rst`, `runs/eighth_pass.rst` | 8583d83, b07cb44 |
 | Flat timing with parasitics | met at SS and FF | seventh pass: func at SS setup +4.9 ps, hold +9.5 ps; func at FF setup +173.6 ps, hold -1.6 ps (`in_kind[1]` into the intake queue); shift at SS setup +869.8 ps, hold +9.5 ps; shift at FF hold -5.7 ps (`scan_in[10]` into control) | `runs/seventh_pass.rst` | 8583d83 |
 | Insertion delay | 600 ps (`clk`), 700 ps (`axi_clk`) | seventh pass, top's clock report at SS: `clk` 530.9 to 553.1 ps, `axi_clk` 520.3 to 525.0 ps | `runs/seventh_pass.rst` | 8583d83 |
-| Skew | 100 ps, flat across levels | seventh pass: top's clock report 22.2 ps at SS and 18.5 ps at FF; sign-off port skew 10.3 ps at SS (limit 50 ps); flat 125.0 ps at SS (over: the slices' macro read clocks against control's latest register) and 94.6 ps at FF; slice 42.8 ps and control 37.2 ps alone | `runs/seventh_pass.rst`, `runs/fifth_pass.rst` | 8583d83, 00ffcf2 |
+| Skew | 100 ps, flat across levels | seventh pass: top's clock report 22.2 ps at SS and 18.5 ps at FF; sign-off port skew 10.3 ps at SS (limit 50 ps); flat 125.0 ps at SS (over: the slices' macro read clocks against control's latest register) and 94.6 ps at FF; slice 42.8 ps and control 37.2 ps alone; eighth pass: the routed slice alone spans 36.9 ps with its macro read clocks (100.7 ps in the seventh), flat not run | `runs/seventh_pass.rst`, `runs/fifth_pass.rst`, `runs/eighth_pass.rst` | 8583d83, 00ffcf2, b07cb44 |
 | Tap arrivals of the H-tree | within 25 ps | seventh pass: 20.6 ps at SS (171.6 to 192.2 ps) and 15.7 ps at FF | `make clock-report-nidd_vrf-slow`, `-fast`; `runs/seventh_pass.rst` | 8583d83 |
 | `wclk` early at FF | at least 50 ps | 59.5 to 86.4 ps | `make clock-report-vrf_slice-fast` | d641d6e |
 | Hold buffers | under 10% of cell area | seventh pass: top 1.83% (clock report); fifth pass: slice 3.41%; third rebuild: control 1.31% | `runs/seventh_pass.rst`, `runs/fifth_pass.rst`, `runs/third_rebuild.rst` | 8583d83, 00ffcf2, 15ec13a |
