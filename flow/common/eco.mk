@@ -116,8 +116,10 @@ define eco_run
 endef
 
 # A level's own ECO settings: the slice pads hold endpoints short of 5 ps after the repair,
-# since its route takes a few ps from the macro read addresses (eco.tcl, HOLD LEFTOVERS).
-eco_settings_vrf_slice := ECO_HOLD_PAD_SLACK=5
+# since its route takes a few ps from the macro read addresses (eco.tcl, HOLD LEFTOVERS), and
+# its repairs may swap scan registers to their low and super-low threshold flavours
+# (eco.tcl, SCAN REGISTERS' THRESHOLDS). Control's ECO met its targets without them.
+eco_settings_vrf_slice := ECO_HOLD_PAD_SLACK=5 ECO_REGISTER_FLAVOURS='SDFHx1_ASAP7_75t_*L'
 
 .PHONY: $(addprefix eco-,$(LEVELS))
 $(addprefix eco-,$(PARTITIONS)): eco-%: final-%

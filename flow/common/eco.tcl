@@ -239,6 +239,22 @@ dict for {net_name pins} $far_sinks {
     -location [list $x $y] -buffer_name clock_repeater -net_name clock_repeater_net
 }
 
+# SCAN REGISTERS' THRESHOLDS
+# Scan registers are dont-use (SDF*), so that synthesis and the flow's repairs never place one:
+# scan insertion maps every register. A level's ECO settings can give ECO_REGISTER_FLAVOURS,
+# faster threshold flavours of its scan register, which share its layout, so that a swap keeps
+# the register's place and wires; the repairs below may then use them. In the eighth closure
+# pass, the slice's worst setup paths, to the operand outputs, started at the read pointer's
+# four registers (SDFHx1, regular threshold), 103 ps from clock to output at SS. Their SLVT
+# flavour took that pass's routed result from -6.5 to +16.6 ps of setup, and its worst hold
+# from -3.5 to -6.5 ps, on a scan input that one of them drives: the threshold swap after the
+# route (vt_swap.tcl), which has no hold repair after it, keeps hold and so refused them. Here
+# the hold repair follows the setup repair.
+if {[env_var_exists_and_non_empty ECO_REGISTER_FLAVOURS]} {
+  puts "Threshold flavours allowed to the repairs: $::env(ECO_REGISTER_FLAVOURS)"
+  unset_dont_use $::env(ECO_REGISTER_FLAVOURS)
+}
+
 # SLEW AND CAPACITANCE
 # Nets that the repairs change are estimated from their placement, all others keep their
 # extracted parasitics. Global-route estimates would need routes of every net, and the
