@@ -626,6 +626,40 @@ record *Closure rebuild*.
        10.9 ps before to 9.7 ps after the register mean, and the slice spans 36.9 ps from its
        earliest register or read clock to its latest register (run record *Eighth closure
        pass*). Flat timing of that pass has not run yet.
+   * - L49
+     - The slice's worst setup paths, to the operand outputs, start at the read pointer's four
+       scan registers, regular-threshold SDFHx1, 103 ps from clock to output at SS. Scan
+       registers are dont-use (``SDF*``), so that only scan insertion places them, and so no
+       repair could swap their threshold either; the threshold swap after the route
+       (``flow/common/vt_swap.tcl``) may, but refused them, since a faster register takes 3 ps
+       of hold from a scan input that it drives, with no hold repair after that step. In the
+       eighth pass the slice's ECO left setup -5.8 ps at SS.
+     - high
+     - The slice's ECO repairs may swap scan registers to their low and super-low threshold
+       flavours (``ECO_REGISTER_FLAVOURS``, ``flow/common/eco.tcl`` and ``eco.mk``, commit
+       2c2ab05), which share the register's layout; the hold repair follows the setup repair.
+     - On the eighth pass's ECO database, the four registers swapped to SLVT by hand read setup
+       +16.6 ps against -6.5 ps and hold -6.5 ps against -3.5 ps, before any hold repair
+       (run record *Ninth closure pass*). In that pass's clean run the slice's ECO, whose repair
+       swapped ``read_pointer[0]`` and ``[1]`` to SLVT, read setup +13.9 ps at SS after its first pass (-5.8 ps in the eighth
+       pass), and hold -6.8 ps at FF, among them ``store_data[67]/SI`` from ``read_pointer[0]``;
+       its second pass had not finished when the pass was recorded.
+   * - L50
+     - The ECO stage routed clock nets again: its neighbour rule took the nets of every cell
+       within two sites of a changed cell, 33 clock nets on the slice in the ninth pass, and
+       its whole-block reroute, after three DRT-1231 stops, destroyed every clock net without
+       the tree's non-default rule, all but 51. Routed again among the signal nets, the
+       slice's upper tree nets came out 10 to 30% heavier (the port buffer's net 22.2 against
+       17.0 fF) and the read pointer's clock 15.0 ps later at SS; hold, repaired to +5.0 ps on
+       estimates, read -3.5 ps at FF.
+     - high
+     - None yet. Tried, not committed: clock nets keep their wires in the neighbour rule, in
+       the DRT-1231 retries unless the named pin is on the clock net, and in the whole-block
+       reroute (``flow/common/eco_procs.tcl``).
+     - Trial B of the run record *Ninth closure pass*, on the eighth pass's routed databases:
+       control read setup +4.2 ps and hold +4.6 ps (+0.4 and +3.6 ps with the committed
+       stage); the slice's whole-block reroute, among 434 kept clock nets, ended with 753
+       violations, and its route sessions had not finished when the pass was recorded.
    * - L37
      - The slice's second ECO pass stopped twice with a segmentation fault in OpenROAD at its
        first cell swap: ``repair_timing`` takes detailed-routing parasitics when every net is

@@ -699,3 +699,33 @@ sign-off command's figures with the built trees and extracted parasitics, and th
      - 0
      - 3,234
      - *Eighth closure pass*
+   * - ninth pass, trial B: clock wires kept in the ECO's reroutes, on the eighth pass's routed control
+     - ``vrf_ctrl``
+     - ECO first pass, four one-corner sessions
+     - +4.2
+     - 0
+     - +4.6
+     - 
+     - 0
+     - 
+     - *Ninth closure pass*
+   * - ninth pass, ``make signoff`` from a clean checkout of 2c2ab05, control after its ECO
+     - ``vrf_ctrl``
+     - ECO first pass, four one-corner sessions (equal to the eighth pass's database)
+     - +0.4
+     - 0
+     - +3.6
+     - 
+     - 0
+     - 
+     - *Ninth closure pass*
+   * - ninth pass, the same run, slice after its ECO's first pass (scan registers' thresholds allowed)
+     - ``vrf_slice``
+     - ECO first pass, four one-corner sessions; second pass unfinished
+     - +13.9
+     - 0
+     - -6.8
+     - 
+     - 0
+     - 
+     - *Ninth closure pass*

@@ -45,6 +45,16 @@ and hold -3.6 ps at FF, and its sign-off gives **SIGNOFF FAIL** on `slack` alone
 passed). The run was stopped while the top was being routed; the top's ECO and sign-off, flat
 timing and the reports of this pass have not run.
 
+A ninth closure pass (run record *Ninth closure pass*, `runs/ninth_pass.rst`) lets the slice's
+ECO repairs swap scan registers to their low and super-low threshold flavours (commit 2c2ab05):
+the operand outputs' worst paths start at the read pointer's scan registers, which had been kept
+at the regular threshold. In `make signoff` from a clean checkout of that commit, control
+repeated its databases (setup +0.4 ps, hold +3.6 ps), and the slice's ECO read setup +13.9 ps
+at SS after its first pass, with hold -6.8 ps at FF on scan inputs. Its second pass had not
+finished its route when the run was stopped, so the slice has no ECO result in this pass, and
+its sign-off, the top, flat timing and the reports have not run. The design is not signed off
+and release 1.0 has not been made.
+
 The RTL is frozen at commit be952b0. A later change to `rtl/` needs a reason from a report, a
 review or a failing test, named in its commit message.
 
@@ -62,8 +72,8 @@ that gave it and the commit it was run on. Sign-off figures come from
 | Conflict-free stream | 1 per cycle, at most 9 cycles | 1 per cycle, 6 to 7 cycles | bench `+test=stream` | 048dee1 |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | sign-off `coverage` | slice 9344b6f, control c2a9307 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | top 29 and 20; slice and control pass the sign-off `mutants` check | sign-off `mutants` | 7208048 |
-| Setup at SS, sign-off | WNS 0 | seventh pass: slice +1.8 ps, control +0.4 ps, top +9.7 ps; eighth pass: slice -5.8 ps (operand outputs), control +0.4 ps, top not run | `runs/seventh_pass.rst`, `runs/eighth_pass.rst` | 8583d83, b07cb44 |
-| Hold at FF, sign-off | WNS 0 | seventh pass: slice +4.7 ps, control +3.6 ps, top +4.2 ps; eighth pass: slice -3.6 ps (slot scan inputs), control +3.6 ps, top not run | `runs/seventh_pass.rst`, `runs/eighth_pass.rst` | 8583d83, b07cb44 |
+| Setup at SS, sign-off | WNS 0 | seventh pass: slice +1.8 ps, control +0.4 ps, top +9.7 ps; eighth pass: slice -5.8 ps (operand outputs), control +0.4 ps, top not run; ninth pass, ECO stage (not sign-off): slice +13.9 ps after its first pass, control +0.4 ps | `runs/seventh_pass.rst`, `runs/eighth_pass.rst`, `runs/ninth_pass.rst` | 8583d83, b07cb44, 2c2ab05 |
+| Hold at FF, sign-off | WNS 0 | seventh pass: slice +4.7 ps, control +3.6 ps, top +4.2 ps; eighth pass: slice -3.6 ps (slot scan inputs), control +3.6 ps, top not run; ninth pass, ECO stage (not sign-off): slice -6.8 ps after its first pass (scan inputs), control +3.6 ps | `runs/seventh_pass.rst`, `runs/eighth_pass.rst`, `runs/ninth_pass.rst` | 8583d83, b07cb44, 2c2ab05 |
 | Flat timing with parasitics | met at SS and FF | seventh pass: func at SS setup +4.9 ps, hold +9.5 ps; func at FF setup +173.6 ps, hold -1.6 ps (`in_kind[1]` into the intake queue); shift at SS setup +869.8 ps, hold +9.5 ps; shift at FF hold -5.7 ps (`scan_in[10]` into control) | `runs/seventh_pass.rst` | 8583d83 |
 | Insertion delay | 600 ps (`clk`), 700 ps (`axi_clk`) | seventh pass, top's clock report at SS: `clk` 530.9 to 553.1 ps, `axi_clk` 520.3 to 525.0 ps | `runs/seventh_pass.rst` | 8583d83 |
 | Skew | 100 ps, flat across levels | seventh pass: top's clock report 22.2 ps at SS and 18.5 ps at FF; sign-off port skew 10.3 ps at SS (limit 50 ps); flat 125.0 ps at SS (over: the slices' macro read clocks against control's latest register) and 94.6 ps at FF; slice 42.8 ps and control 37.2 ps alone; eighth pass: the routed slice alone spans 36.9 ps with its macro read clocks (100.7 ps in the seventh), flat not run | `runs/seventh_pass.rst`, `runs/fifth_pass.rst`, `runs/eighth_pass.rst` | 8583d83, 00ffcf2, b07cb44 |
