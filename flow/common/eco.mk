@@ -89,16 +89,33 @@ define eco_figures
 	fi
 endef
 
+# Each pass keeps its result with the stage's input hash (pass.hash in its folder), so that a
+# stage stopped in its second pass, or after it, repeats neither pass on unchanged inputs: the
+# slice's first pass took 3 h 18 min in the ninth closure pass. A first pass that runs again
+# removes the second pass's folder, and the first pass's stamp goes before the second pass's
+# result is copied over its files.
 # $(1) level, $(2) further ORFS settings
 define eco_run
-	rm -rf $(ECO_BUILD)/$(1)/eco/second && \
-	$(call eco_pass,$(1),$(2),eco,$(ECO_SOURCE)/$(1)/final.odb,$(ECO_SOURCE)/$(1)/final.spef,$(ECO_BUILD)/$(1)/eco) && \
+	eco=$(ECO_BUILD)/$(1)/eco && \
+	if [ -f $$eco/final.odb ] && [ "$$(cat $$eco/pass.hash 2>/dev/null)" = "$$hash" ]; then \
+	  echo "ECO first pass: kept from a run on the same inputs"; \
+	else \
+	  rm -f $$eco/pass.hash && rm -rf $$eco/second && \
+	  $(call eco_pass,$(1),$(2),eco,$(ECO_SOURCE)/$(1)/final.odb,$(ECO_SOURCE)/$(1)/final.spef,$(ECO_BUILD)/$(1)/eco) && \
+	  echo $$hash > $$eco/pass.hash; \
+	fi && \
 	$(call eco_figures,$(ECO_BUILD)/$(1)/eco) && \
 	echo "ECO first pass: setup WNS $$setup, hold WNS $$hold, slew violations $$slew" && \
 	if awk -v s="$$setup" -v h="$$hold" -v v="$$slew" 'BEGIN { exit !(s < 0 || h < 0 || v > 0) }'; then \
 	  echo "ECO second pass on the first pass's extraction" && \
 	  first="$$setup $$hold $$slew" && \
-	  $(call eco_pass,$(1),$(2),eco2,$(ECO_BUILD)/$(1)/eco/final.odb,$(ECO_BUILD)/$(1)/eco/final.spef,$(ECO_BUILD)/$(1)/eco/second) && \
+	  if [ -f $$eco/second/final.odb ] && [ "$$(cat $$eco/second/pass.hash 2>/dev/null)" = "$$hash" ]; then \
+	    echo "ECO second pass: kept from a run on the same inputs"; \
+	  else \
+	    rm -f $$eco/second/pass.hash && \
+	    $(call eco_pass,$(1),$(2),eco2,$(ECO_BUILD)/$(1)/eco/final.odb,$(ECO_BUILD)/$(1)/eco/final.spef,$(ECO_BUILD)/$(1)/eco/second) && \
+	    echo $$hash > $$eco/second/pass.hash; \
+	  fi && \
 	  $(call eco_figures,$(ECO_BUILD)/$(1)/eco/second) && \
 	  echo "ECO second pass: setup WNS $$setup, hold WNS $$hold, slew violations $$slew" && \
 	  if echo "$$first $$setup $$hold $$slew" | awk '{ \
@@ -106,8 +123,9 @@ define eco_run
 	       m2 = ($$4 < $$5 ? $$4 : $$5); if (m2 > 0) m2 = 0; \
 	       exit !(m2 > m1 || (m2 == m1 && $$6 <= $$3)) }'; then \
 	    echo "ECO result: the second pass's" && \
+	    rm -f $$eco/pass.hash && \
 	    for file in $(eco_files); do \
-	      cp $(ECO_BUILD)/$(1)/eco/second/final.$$file $(ECO_BUILD)/$(1)/eco/final.$$file; \
+	      cp $$eco/second/final.$$file $$eco/final.$$file; \
 	    done; \
 	  else \
 	    echo "ECO result: the first pass's, since the second pass's figures are worse"; \
@@ -118,8 +136,9 @@ endef
 # A level's own ECO settings: the slice pads hold endpoints short of 5 ps after the repair,
 # since its route takes a few ps from the macro read addresses (eco.tcl, HOLD LEFTOVERS), and
 # its repairs may swap scan registers to their low and super-low threshold flavours
-# (eco.tcl, SCAN REGISTERS' THRESHOLDS). Control's ECO met its targets without them.
-eco_settings_vrf_slice := ECO_HOLD_PAD_SLACK=5 ECO_REGISTER_FLAVOURS='SDFHx1_ASAP7_75t_*L'
+# (eco.tcl, SCAN REGISTERS' THRESHOLDS), and its route starts with the whole block (eco.tcl,
+# DETAILED ROUTING). Control's ECO met its targets without them.
+eco_settings_vrf_slice := ECO_HOLD_PAD_SLACK=5 ECO_REGISTER_FLAVOURS='SDFHx1_ASAP7_75t_*L' ECO_ROUTE_WHOLE=1
 
 .PHONY: $(addprefix eco-,$(LEVELS))
 $(addprefix eco-,$(PARTITIONS)): eco-%: final-%

@@ -387,7 +387,7 @@ foreach name [dict keys $touched_nets] {
 puts "ECO changed [dict size $touched_nets] nets and [llength $changed] cells"
 
 # NEIGHBOURS
-# The nets of every cell within two sites of a changed cell are routed again too (see
+# The signal nets of every cell within two sites of a changed cell are routed again too (see
 # reroute_neighbours in eco_procs.tcl).
 reroute_neighbours $changed 2
 
@@ -397,6 +397,16 @@ source_step_tcl PRE GLOBAL_ROUTE
 global_route -congestion_report_file $reports/eco_congestion.rpt {*}[env_var_or_empty GLOBAL_ROUTE_ARGS]
 
 # DETAILED ROUTING (see route_details in eco_procs.tcl)
+# Where a level's settings give ECO_ROUTE_WHOLE, the whole block is routed again at once on its
+# kept guides, around the clock nets' wires (reroute_all_wires in eco_procs.tcl). Every route of
+# the slice's ECO stopped on DRT-1231 at the start of its second optimization iteration, at each
+# of the three stops that keep most wires, and finished only after the whole-block reroute: in
+# the eighth and ninth closure passes and in both trials on the eighth pass's database. In the
+# ninth pass's first pass the three stops took 1 h 45 min, each with two full iterations of
+# about 15 minutes over the whole block, as long as those of the whole-block reroute.
+if {[env_var_exists_and_non_empty ECO_ROUTE_WHOLE] && $::env(ECO_ROUTE_WHOLE)} {
+  reroute_all_wires
+}
 route_details
 
 # HAND-OVER

@@ -57,8 +57,13 @@ proc reroute {net} {
 }
 
 # A new or moved cell can take the access point of a neighbour's pin, and the router then
-# stops with DRT-1231 on a net that was not touched (control's decode registers). The nets of
-# every cell within a few sites of the given cells are then routed again too.
+# stops with DRT-1231 on a net that was not touched (control's decode registers). The signal
+# nets of every cell within a few sites of the given cells are then routed again too. Their
+# clock nets keep their wires: a leaf net routed again reaches every register on it, and
+# without the tree's rule it moves their clock arrivals. In the eighth closure pass the slice's
+# ECO routed its clock nets again this way and in a whole-block reroute, and its tree's upper
+# nets came out 10 to 30% heavier (the port buffer's net 17.0 against 22.2 fF), its registers
+# 15 to 19 ps later at SS, and hold went from +5.0 ps on estimates to -3.5 ps at FF.
 proc reroute_neighbours {cells sites} {
   global block
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -79,7 +84,7 @@ proc reroute_neighbours {cells sites} {
       }
       foreach iterm [$other getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
           dict set nets [$net getName] $net
         }
       }
@@ -88,15 +93,16 @@ proc reroute_neighbours {cells sites} {
   dict for {name net} $nets {
     reroute $net
   }
-  puts "Nets of cells within $sites sites of [llength $cells] cells routed again: [dict size $nets]"
+  puts "Signal nets of cells within $sites sites of [llength $cells] cells routed again: [dict size $nets]"
 }
 
 # DETAILED ROUTING
 # The router can stop with DRT-1231 (a pin without an access point) on a register pin whose
 # net the ECO did not touch; neighbour rerouting alone did not cure it on control. The error
-# names the pin, so each named pin's cell loses the wires of all its nets, and the route runs
-# again; at the second stop the cells within eight sites lose theirs too, and at the third
-# every signal wire is destroyed and the whole block is routed again on its kept guides. Every
+# names the pin, so each named pin's cell loses the wires of its signal nets, and of its
+# clock net only where the named pin is on it, and the route runs again; at the second stop
+# the cells within eight sites lose their signal wires too, and at the third every signal
+# wire is destroyed and the whole block is routed again on its kept guides. Every
 # detailed route of the stage goes through this: the third rebuild's slice met DRT-1231 again
 # in the route after its left violations, outside the retry, and the stage stopped there.
 # A route that has not cleared its violations by its 12th iteration has stalled: the ECO
@@ -127,8 +133,9 @@ proc find_named_inst {name} {
 }
 
 
-# The whole-block reroute keeps the wires of clock nets that still carry the tree's
-# non-default rule: routed again among every other net, they held the violations above.
+# The whole-block reroute destroys signal wires only. Clock nets keep theirs, for the reason
+# given at reroute_neighbours; those with the tree's non-default rule, routed again among
+# every other net, had held the violations above.
 proc reroute_all_wires {} {
   global block
   set count 0
@@ -137,14 +144,14 @@ proc reroute_all_wires {} {
     if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
       continue
     }
-    if {[$net getNonDefaultRule] ne "NULL"} {
+    if {[$net getSigType] eq "CLOCK"} {
       incr kept
       continue
     }
     odb::dbWire_destroy [$net getWire]
     incr count
   }
-  puts "Wires of $count signal and clock nets destroyed, guides kept; $kept clock nets with the tree's rule keep theirs"
+  puts "Wires of $count signal nets destroyed, guides kept; $kept clock nets keep theirs"
 }
 
 proc route_once {} {
@@ -178,9 +185,12 @@ proc route_details {} {
         error "DRT-1231 names $pin, whose cell is not in the block"
       }
       lappend named $inst
+      set named_iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+      set named_net [expr {$named_iterm eq "NULL" ? "" : [$named_iterm getNet]}]
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        if {$net ne "NULL" && ([$net getSigType] eq "SIGNAL"
+            || ([$net getSigType] eq "CLOCK" && $net eq $named_net))} {
           dict set nets [$net getName] $net
         }
       }

@@ -5,8 +5,8 @@
 # A pass is chosen from the state that the last session wrote:
 # - violations left, first two passes: the nets at the violations, and those of every cell
 #   within two sites of one, are routed again (LEFT VIOLATIONS in eco_procs.tcl);
-# - violations left, later passes: every signal wire but those of the clock nets that keep the
-#   tree's non-default rule is destroyed, and the block is routed again on its kept guides;
+# - violations left, later passes: every signal wire is destroyed, and the block is routed
+#   again on its kept guides, around the clock nets' wires (reroute_all_wires in eco_procs.tcl);
 # - no violations, antenna violations: repair_antennas, then a route, since rerouted nets can
 #   break the antenna rules again.
 # eco.mk runs at most five such sessions and fails the stage if the last one did not finish.
