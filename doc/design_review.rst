@@ -643,7 +643,9 @@ record *Closure rebuild*.
        (run record *Ninth closure pass*). In that pass's clean run the slice's ECO, whose repair
        swapped ``read_pointer[0]`` and ``[1]`` to SLVT, read setup +13.9 ps at SS after its first pass (-5.8 ps in the eighth
        pass), and hold -6.8 ps at FF, among them ``store_data[67]/SI`` from ``read_pointer[0]``;
-       its second pass had not finished when the pass was recorded.
+       its second pass had not finished when the pass was recorded. In the tenth pass the
+       slice's ECO swapped ``read_pointer[1]`` to SLVT and read setup +1.4 ps and hold +3.2 ps
+       in the sign-off command (run record *Tenth closure pass*).
    * - L50
      - The ECO stage routed clock nets again: its neighbour rule took the nets of every cell
        within two sites of a changed cell, 33 clock nets on the slice in the ninth pass, and
@@ -653,13 +655,18 @@ record *Closure rebuild*.
        17.0 fF) and the read pointer's clock 15.0 ps later at SS; hold, repaired to +5.0 ps on
        estimates, read -3.5 ps at FF.
      - high
-     - None yet. Tried, not committed: clock nets keep their wires in the neighbour rule, in
-       the DRT-1231 retries unless the named pin is on the clock net, and in the whole-block
-       reroute (``flow/common/eco_procs.tcl``).
+     - Clock nets keep their wires in the neighbour rule, in the DRT-1231 retries unless the
+       named pin is on the clock net, and in the whole-block reroute, at every level; the
+       slice's ECO route starts with the whole-block reroute (``flow/common/eco_procs.tcl``,
+       ``eco.tcl``, ``eco.mk``, commit 02c03d9).
      - Trial B of the run record *Ninth closure pass*, on the eighth pass's routed databases:
-       control read setup +4.2 ps and hold +4.6 ps (+0.4 and +3.6 ps with the committed
-       stage); the slice's whole-block reroute, among 434 kept clock nets, ended with 753
-       violations, and its route sessions had not finished when the pass was recorded.
+       control read setup +4.2 ps and hold +4.6 ps (+0.4 and +3.6 ps with the stage before the
+       change); the slice's whole-block reroute, after three DRT-1231 stops, ended with 753
+       violations and its route sessions did not finish. In the tenth pass's ``make signoff``
+       (run record *Tenth closure pass*), control's ECO repeated +4.2 / +4.6 ps, and the
+       slice's, starting with the whole-block reroute among 434 kept clock nets, routed clean
+       without a DRT-1231 stop and read setup +1.4 ps at SS and hold +3.2 ps at FF after its
+       first pass, the sign-off command's figures too.
    * - L37
      - The slice's second ECO pass stopped twice with a segmentation fault in OpenROAD at its
        first cell swap: ``repair_timing`` takes detailed-routing parasitics when every net is

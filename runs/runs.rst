@@ -729,3 +729,33 @@ sign-off command's figures with the built trees and extracted parasitics, and th
      - 0
      - 
      - *Ninth closure pass*
+   * - tenth pass, ``make signoff`` in the ninth pass's checkout pulled to 02c03d9, control after its ECO (clock wires kept), ``signoff run``
+     - ``vrf_ctrl``
+     - GDS; SIGNOFF PASS, 26 checks passed, and with ``--release``
+     - +4.2
+     - 0
+     - +4.6
+     - 
+     - 0
+     - 1,885
+     - *Tenth closure pass*
+   * - tenth pass, the same run, slice after its ECO's first pass (whole-block route, clock wires kept)
+     - ``vrf_slice``
+     - GDS; SIGNOFF FAIL in ``make signoff`` on the stale pending row alone (25 checks passed), then SIGNOFF PASS with the row removed (26), and with ``--release`` (27)
+     - +1.4
+     - 0
+     - +3.2
+     - 
+     - 0
+     - 3,234
+     - *Tenth closure pass*
+   * - tenth pass, the same run, top after routing; ECO's first pass at its route when the machine was shut down (figures as routed, both corners in one session)
+     - ``nidd_vrf``
+     - GDS; ECO not finished
+     - -100.5
+     - 
+     - -33.4
+     - 
+     - 
+     - 
+     - *Tenth closure pass*

@@ -10,50 +10,28 @@ logic (`nidd_vrf`), with 32 macros.
 
 ![Routed top level of the seventh closure pass](runs/pictures/nidd_vrf_seventh_routed.png)
 
-The design is **not signed off**. In the seventh closure pass (`make signoff` on commit 8583d83,
-run record *Seventh closure pass*, `runs/seventh_pass.rst`), both partitions give SIGNOFF PASS:
-the slice (`vrf_slice`) with setup +1.8 ps at SS and hold +4.7 ps at FF, control (`vrf_ctrl`)
-with +0.4 ps and +3.6 ps. The top (`nidd_vrf`), with its own clock trees now built to the
-partitions' latency and its ECO stage judging each pass one corner at a time, passes every
-timing check of the sign-off command (setup +9.7 ps at SS, hold +4.2 ps at FF, port skew
-10.3 ps) and DRC, LVS, IR, clocks and electrical; in `make signoff` it failed on one item only,
-the sixth pass's pending row for its hold miss, under which nothing fails any more. Run again on the same database with that row removed, the top's sign-off gives **SIGNOFF PASS** (29 checks passed, DRC on the deck's 113 of 561 windows), so every level has passed the sign-off command on the databases of this run. The design is still not signed off, because the project's flat timing fails and release 1.0 has not been run.
-Flat timing across the levels passes at SS in both modes (func setup +4.9 ps, hold +9.5 ps;
--34.1 ps and -11.8 ps in the sixth pass) and still fails: hold -1.6 ps at FF into the intake
-queue and -5.7 ps at FF in shift into control's scan input, and flat skew 125.0 ps at SS, from
-the slices' early macro read clocks to control's latest registers. A change of the top's global
-routing that keeps the dispatch outputs on M7 over the slices (commit f1f167e) was tried on
-this pass's tree database: after its ECO stage the sign-off command's timing checks pass there
-(setup +14.2 ps, hold +6.8 ps) and flat timing passes on every path, leaving only the flat skew
-over its limit (114.1 ps at SS), since each slice alone spans 100.7 ps from its early macro read
-clocks to its latest register. That change has had no full sign-off run yet. Every open item is listed in
-`signoff/pending` with its figure. The run records are *Seventh closure pass*
-(`runs/seventh_pass.rst`), *Sixth closure pass* (`runs/sixth_pass.rst`), *Fifth closure pass*
-(`runs/fifth_pass.rst`), *Fourth closure pass* (`runs/fourth_pass.rst`), *Third closure
-rebuild* (`runs/third_rebuild.rst`), *Second closure rebuild* (`runs/second_rebuild.rst`),
-*Closure rebuild* (`runs/closure.rst`) and *First layout of every level*
-(`runs/first_layout.rst`). Release 1.0 has not been made.
+The design is **not signed off**, and release 1.0 has not been made. In the tenth closure pass
+(run record *Tenth closure pass*: `make signoff` on commit 02c03d9, in the
+ninth pass's clean checkout, whose stages up to the partitions' routed and filled databases kept
+their results by input hash), both partitions give **SIGNOFF PASS**, and again with
+`signoff run --release`: the slice (`vrf_slice`) with setup +1.4 ps at SS and hold +3.2 ps at
+FF, control (`vrf_ctrl`) with +4.2 ps and +4.6 ps. Their ECO stage now keeps the clock nets'
+wires when it routes again, and the slice's ECO route starts with the whole block; in the eighth
+and ninth passes the slice had missed setup or hold after its ECO. The run reached the top's ECO stage and ended
+there when its machine was shut down, so the top's sign-off, flat timing and the reports of this
+pass have not run, and the sign-off command's recorded runs of this pass were lost with its
+`build/` folder.
 
-An eighth closure pass followed: `make signoff` from a clean checkout of commit b07cb44 (run
-record *Eighth closure pass*, `runs/eighth_pass.rst`), which trims the slices' macro read clocks
-to their registers' mean after timing repair and takes in the slice-gap routing of commit
-f1f167e. In it, control repeated its databases and gives **SIGNOFF PASS** with
-`signoff run --release`. The slice's routed read clocks stand within 11 ps of its register mean,
-so that the slice spans 36.9 ps from its earliest read clock or register to its latest register
-(100.7 ps in the seventh pass), but its ECO stage left setup -5.8 ps at SS on the operand outputs
-and hold -3.6 ps at FF, and its sign-off gives **SIGNOFF FAIL** on `slack` alone (25 checks
-passed). The run was stopped while the top was being routed; the top's ECO and sign-off, flat
-timing and the reports of this pass have not run.
-
-A ninth closure pass (run record *Ninth closure pass*, `runs/ninth_pass.rst`) lets the slice's
-ECO repairs swap scan registers to their low and super-low threshold flavours (commit 2c2ab05):
-the operand outputs' worst paths start at the read pointer's scan registers, which had been kept
-at the regular threshold. In `make signoff` from a clean checkout of that commit, control
-repeated its databases (setup +0.4 ps, hold +3.6 ps), and the slice's ECO read setup +13.9 ps
-at SS after its first pass, with hold -6.8 ps at FF on scan inputs. Its second pass had not
-finished its route when the run was stopped, so the slice has no ECO result in this pass, and
-its sign-off, the top, flat timing and the reports have not run. The design is not signed off
-and release 1.0 has not been made.
+Every open item is listed in `signoff/pending` with its figure. The earlier passes are recorded
+in `runs/`: in the *Seventh closure pass* (commit 8583d83) every level passed the
+sign-off command on its databases, the top in a second run after its stale pending row was
+removed, while flat timing failed (hold -1.6 ps and -5.7 ps at FF, flat skew 125.0 ps at SS from
+the slices' early macro read clocks). The *Eighth closure pass* (commit b07cb44)
+trimmed the slices' macro read clocks to their registers' mean (the slice alone spans 36.9 ps,
+100.7 ps before) and took in the slice-gap routing of commit f1f167e; the *Ninth
+closure pass* (commit 2c2ab05) let the slice's ECO swap scan registers to faster
+threshold flavours. The other records are *Sixth* to *Fourth closure pass*, *Third* and *Second
+closure rebuild*, *Closure rebuild* and *First layout of every level*.
 
 The RTL is frozen at commit be952b0. A later change to `rtl/` needs a reason from a report, a
 review or a failing test, named in its commit message.
@@ -72,8 +50,8 @@ that gave it and the commit it was run on. Sign-off figures come from
 | Conflict-free stream | 1 per cycle, at most 9 cycles | 1 per cycle, 6 to 7 cycles | bench `+test=stream` | 048dee1 |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | sign-off `coverage` | slice 9344b6f, control c2a9307 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | top 29 and 20; slice and control pass the sign-off `mutants` check | sign-off `mutants` | 7208048 |
-| Setup at SS, sign-off | WNS 0 | seventh pass: slice +1.8 ps, control +0.4 ps, top +9.7 ps; eighth pass: slice -5.8 ps (operand outputs), control +0.4 ps, top not run; ninth pass, ECO stage (not sign-off): slice +13.9 ps after its first pass, control +0.4 ps | `runs/seventh_pass.rst`, `runs/eighth_pass.rst`, `runs/ninth_pass.rst` | 8583d83, b07cb44, 2c2ab05 |
-| Hold at FF, sign-off | WNS 0 | seventh pass: slice +4.7 ps, control +3.6 ps, top +4.2 ps; eighth pass: slice -3.6 ps (slot scan inputs), control +3.6 ps, top not run; ninth pass, ECO stage (not sign-off): slice -6.8 ps after its first pass (scan inputs), control +3.6 ps | `runs/seventh_pass.rst`, `runs/eighth_pass.rst`, `runs/ninth_pass.rst` | 8583d83, b07cb44, 2c2ab05 |
+| Setup at SS, sign-off | WNS 0 | tenth pass: slice +1.4 ps, control +4.2 ps, top not run (-100.5 ps as routed, before its ECO); seventh pass: slice +1.8 ps, control +0.4 ps, top +9.7 ps | run records *Tenth closure pass*, *Seventh closure pass* | 02c03d9, 8583d83 |
+| Hold at FF, sign-off | WNS 0 | tenth pass: slice +3.2 ps, control +4.6 ps, top not run (-33.4 ps as routed, before its ECO); seventh pass: slice +4.7 ps, control +3.6 ps, top +4.2 ps | run records *Tenth closure pass*, *Seventh closure pass* | 02c03d9, 8583d83 |
 | Flat timing with parasitics | met at SS and FF | seventh pass: func at SS setup +4.9 ps, hold +9.5 ps; func at FF setup +173.6 ps, hold -1.6 ps (`in_kind[1]` into the intake queue); shift at SS setup +869.8 ps, hold +9.5 ps; shift at FF hold -5.7 ps (`scan_in[10]` into control) | `runs/seventh_pass.rst` | 8583d83 |
 | Insertion delay | 600 ps (`clk`), 700 ps (`axi_clk`) | seventh pass, top's clock report at SS: `clk` 530.9 to 553.1 ps, `axi_clk` 520.3 to 525.0 ps | `runs/seventh_pass.rst` | 8583d83 |
 | Skew | 100 ps, flat across levels | seventh pass: top's clock report 22.2 ps at SS and 18.5 ps at FF; sign-off port skew 10.3 ps at SS (limit 50 ps); flat 125.0 ps at SS (over: the slices' macro read clocks against control's latest register) and 94.6 ps at FF; slice 42.8 ps and control 37.2 ps alone; eighth pass: the routed slice alone spans 36.9 ps with its macro read clocks (100.7 ps in the seventh), flat not run | `runs/seventh_pass.rst`, `runs/fifth_pass.rst`, `runs/eighth_pass.rst` | 8583d83, 00ffcf2, b07cb44 |
@@ -125,7 +103,8 @@ inputs is unchanged, so a new checkout rebuilds only what its files change.
 ## Status
 
 What is closed: SIGNOFF PASS at every level on the seventh closure pass's databases (the top
-in a second run after its stale pending row was removed); the
+in a second run after its stale pending row was removed), and both partitions' SIGNOFF PASS,
+with `--release` too, on the tenth pass's databases; the
 specification, the interface and both design reviews with the reviews of every layout; the RTL
 of every level, frozen; the bench, with 100% line and branch coverage; the reshaped floorplan
 (die 1.96:1 under the area goal), buffered ports and scan outputs, the grid derived from the
@@ -135,8 +114,10 @@ at SS) and the forwarded `axi_aclk`; the ECO stage with its second pass judged o
 time, and the hand-off scripts with their failing cases.
 
 What is open is listed in `signoff/pending`, each row with its figure. In short: flat timing
-across the levels (hold at FF by 1.6 ps and 5.7 ps, and flat skew at SS from the slices' early
-macro read clocks and control's late tap), and the release run. Release 1.0 and the hand-off
+across the levels (seventh pass: hold at FF by 1.6 ps and 5.7 ps, and flat skew at SS from the
+slices' early macro read clocks and control's late tap), the top's ECO and sign-off on
+databases of the current ECO stage (the tenth pass ended in the top's ECO), and the release
+run. Release 1.0 and the hand-off
 views wait for these.
 
 The project's own checks stand beside the sign-off command where it measures nothing: the scan
