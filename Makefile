@@ -36,6 +36,11 @@ layout_inputs = $(addprefix flow/common/,asap7.mk grid.tcl edge_pins.tcl pdn.tcl
 rtl_inputs = $(shell $(call orfs,$(1)) print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p')
 sdc_input = $(shell $(call orfs,$(1)) print-SDC_FILE | sed -n 's/^SDC_FILE: //p')
 
+# A stage's settings file is one of its hashed inputs. Paths in it are written relative to the
+# checkout, so that a checkout in another folder keeps the stages whose inputs are unchanged:
+# with absolute paths, a clone elsewhere built every level again from its clock tree on.
+settings_text = $(subst $(CURDIR)/,,$(1))
+
 # $(1) product, $(2) input files, $(3) commands that build and publish the product
 define staged
 	@mkdir -p $(dir $(1))

@@ -43,7 +43,7 @@ route_settings = HOLD_SLACK_MARGIN=5 SKIP_INCREMENTAL_REPAIR=1 ENABLE_RESISTANCE
 
 .PHONY: $(addprefix cts-,$(PARTITIONS))
 $(addprefix cts-,$(PARTITIONS)): cts-%: place-%
-	$(file >build/$*/cts.settings,$(strip $(tree_settings) $(tree_settings_$*)))
+	$(file >build/$*/cts.settings,$(call settings_text,$(strip $(tree_settings) $(tree_settings_$*))))
 	$(call staged,build/$*/cts.odb,build/$*/placed.odb.hash $(tree_scripts) $(wildcard flow/$*/clock_tree.tcl flow/$*/post_cts.tcl) build/$*/cts.settings $(call sdc_input,$*),\
 	  LEVEL_SDC=$(call sdc_input,$*) $(call orfs,$*) NUM_CORES=$(ROUTE_CORES_$*) $(tree_settings) $(tree_settings_$*) do-cts && \
 	  cp $(call results,$*)/4_cts.odb build/$*/cts.odb && \
@@ -51,7 +51,7 @@ $(addprefix cts-,$(PARTITIONS)): cts-%: place-%
 
 .PHONY: $(addprefix route-,$(PARTITIONS))
 $(addprefix route-,$(PARTITIONS)): route-%: cts-%
-	$(file >build/$*/route.settings,$(route_settings))
+	$(file >build/$*/route.settings,$(call settings_text,$(route_settings)))
 	$(call staged,build/$*/routed.odb,build/$*/cts.odb.hash build/$*/route.settings,\
 	  $(call orfs,$*) NUM_CORES=$(ROUTE_CORES_$*) $(route_settings) do-route && \
 	  cp $(call results,$*)/5_route.odb build/$*/routed.odb && \

@@ -45,7 +45,7 @@ partition_gds = $(foreach level,$(PARTITIONS),$(CURDIR)/build/$(level)/eco/final
 
 .PHONY: cts-nidd_vrf route-nidd_vrf final-nidd_vrf
 cts-nidd_vrf: place-nidd_vrf
-	$(file >build/nidd_vrf/cts.settings,$(top_tree_settings))
+	$(file >build/nidd_vrf/cts.settings,$(call settings_text,$(top_tree_settings)))
 	$(call staged,build/nidd_vrf/cts.odb,build/nidd_vrf/placed.odb.hash $(top_tree_scripts) build/nidd_vrf/cts.settings \
 	  $(call sdc_input,nidd_vrf) $(top_views),\
 	  LEVEL_SDC=$(call sdc_input,nidd_vrf) $(call orfs,nidd_vrf) NUM_CORES=$(ROUTE_CORES_nidd_vrf) $(top_tree_settings) do-cts && \
@@ -53,7 +53,7 @@ cts-nidd_vrf: place-nidd_vrf
 	  cp $(call results,nidd_vrf)/4_cts.sdc build/nidd_vrf/cts.sdc)
 
 route-nidd_vrf: cts-nidd_vrf
-	$(file >build/nidd_vrf/route.settings,$(top_route_settings))
+	$(file >build/nidd_vrf/route.settings,$(call settings_text,$(top_route_settings)))
 	$(call staged,build/nidd_vrf/routed.odb,build/nidd_vrf/cts.odb.hash build/nidd_vrf/route.settings \
 	  flow/nidd_vrf/pre_route.tcl,\
 	  $(call orfs,nidd_vrf) NUM_CORES=$(ROUTE_CORES_nidd_vrf) $(top_route_settings) do-route && \
