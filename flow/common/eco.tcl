@@ -255,6 +255,58 @@ if {[env_var_exists_and_non_empty ECO_REGISTER_FLAVOURS]} {
   unset_dont_use $::env(ECO_REGISTER_FLAVOURS)
 }
 
+# SLEW ON ROUTED WIRES
+# repair_design below judges every net on placement estimates, so it cannot see a net whose
+# route runs far beyond its placement. On the top of the eleventh closure pass, nets inside
+# the channel and the north strip were routed at up to 13 times their half-perimeter, over
+# the partitions on M6 and M7 (194 um of wire for 20 um, 276 um for 56 um), and 27 pins stayed
+# over the 320 ps slew limit at SS after both ECO passes: loads of scan registers' QN, of input
+# port buffers (BUFx2) and of one output of control. Here, on the extracted parasitics still in
+# place, each signal net with a load over ECO_SLEW_BUFFER_PS (ps, a level's ECO setting; the
+# top's is 90% of that limit) gets a strong buffer beside its driver, which then drives the
+# routed wire; its new stub is short. Levels without the setting skip this step. On that
+# pass's routed top, the first ECO pass with this step put in 142 such buffers and read no
+# slew violation once routed (86 without it), and setup -3.8 ps at SS (-128.5 ps).
+set slew_buffer_limit {}
+if {[env_var_exists_and_non_empty ECO_SLEW_BUFFER_PS]} {
+  set slew_buffer_limit $::env(ECO_SLEW_BUFFER_PS)
+}
+set slew_buffers 0
+foreach net [expr {$slew_buffer_limit eq {} ? {} : [get_nets *]}] {
+  set db_net [sta::sta_to_db_net $net]
+  if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver {}
+  set loads {}
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "input"} {
+      lappend loads $pin
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    } elseif {[get_property $pin direction] eq "output"} {
+      set driver $pin
+    }
+  }
+  if {$worst <= $slew_buffer_limit} {
+    continue
+  }
+  if {$driver eq {}} {
+    puts [format "Slow net %s (%.1f ps): driven by a port, left to the repairs" [get_full_name $net] $worst]
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+  puts [format "Slew buffer on %s beside %s: %d loads, worst %.1f ps" [get_full_name $net] \
+    [get_full_name $driver] [llength $loads] $worst]
+  insert_buffer -load_pins $loads -buffer_cell BUFx12f_ASAP7_75t_R \
+    -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] \
+    -buffer_name slew_buffer -net_name slew_net
+  incr slew_buffers
+}
+if {$slew_buffer_limit ne {}} {
+  puts "Slew buffers: $slew_buffers"
+}
+
 # SLEW AND CAPACITANCE
 # Nets that the repairs change are estimated from their placement, all others keep their
 # extracted parasitics. Global-route estimates would need routes of every net, and the
