@@ -608,7 +608,11 @@ record *Closure rebuild*.
        the routed tap net; the flat skew stays at 114.1 ps, since each slice alone spans
        100.7 ps from its earliest read clock to its latest register, which needs a slice
        rebuild with its read clocks nearer its registers (L48).
-     - Flat timing, run record *Seventh closure pass*.
+     - Flat timing, run record *Seventh closure pass*. In flat timing of the eleventh pass
+       (run record *Eleventh closure pass*) control's registers run from 489.0 to 526.4 ps at
+       SS, the latest 20.1 ps after the slices' latest; hold misses by 5.7 ps at FF
+       from control's ``u_statistics.stat_data[30]`` into the station, and setup by 48.7 ps at
+       SS on the reset into control (L53).
    * - L48
      - The slice's tree step chose each macro read clock's source among the tree nets ahead
        of the clock gates before timing repair, which then moved the register mean from
@@ -625,7 +629,10 @@ record *Closure rebuild*.
        register mean at SS. Routed in the eighth pass, on the slice's own extraction: from
        10.9 ps before to 9.7 ps after the register mean, and the slice spans 36.9 ps from its
        earliest register or read clock to its latest register (run record *Eighth closure
-       pass*). Flat timing of that pass has not run yet.
+       pass*). Flat timing of that pass did not run. In flat timing of the eleventh pass each
+       slice spans 38.3 ps or less at SS (``u_slice_0``: registers 468.0 to 506.3 ps, read clocks
+       469.4 to 487.0 ps; run record *Eleventh closure pass*), and the flat skew comes from a
+       late top register (L53).
    * - L49
      - The slice's worst setup paths, to the operand outputs, start at the read pointer's four
        scan registers, regular-threshold SDFHx1, 103 ps from clock to output at SS. Scan
@@ -666,7 +673,49 @@ record *Closure rebuild*.
        (run record *Tenth closure pass*), control's ECO repeated +4.2 / +4.6 ps, and the
        slice's, starting with the whole-block reroute among 434 kept clock nets, routed clean
        without a DRT-1231 stop and read setup +1.4 ps at SS and hold +3.2 ps at FF after its
-       first pass, the sign-off command's figures too.
+       first pass, the sign-off command's figures too. The eleventh pass's clean run repeated
+       both (run record *Eleventh closure pass*).
+   * - L51
+     - The top's routes leave its strips. In the eleventh pass the top's detailed routes came
+       to 131,802 um (85,614 um in the seventh pass), 32,447 um of it on M7: nets with both
+       ends in the channel or both in the north strip ran over the partitions on M6 and M7
+       (``net76``, 56 um apart in the north strip, 276 um of wire; ``net776`` on
+       ``dsp_lane_mask[3]``, 20 um apart, 194 um). The ECO's repairs judge changed nets on
+       placement estimates (3.3 fF for ``net776``, 34.7 fF extracted) and ``repair_design``
+       judges every net so, so each pass met its figures on estimates and missed them once
+       routed: setup -128.5 ps after the first pass and -11.6 ps after the second, and 27 pins
+       over the slew limit at SS.
+     - high
+     - Before its repairs, the top's ECO puts a BUFx12f beside the driver of each net whose
+       extracted slew at a load exceeds 288 ps (``flow/common/eco.tcl``, SLEW ON ROUTED WIRES,
+       commit f94dd98). Setup still misses after it; the routes themselves are not mended. A
+       taller north strip (3.78 um) cut the placed wire by 14% but left the slew violations at
+       global route, and was not taken.
+     - Sign-off and flat timing, run record *Eleventh closure pass*; the slew buffers' trial
+       there: after the first pass setup -3.8 ps at SS, hold -2.7 ps at FF and no slew
+       violation, against -128.5 ps, -14.4 ps and 86; the sign-off command's ``electrical``
+       and ``clocks`` pass on it and ``slack`` reads -3.8 ps at SS and -2.7 ps at FF. Not yet in
+       a ``make signoff``.
+   * - L52
+     - The clock-tree and route stages hash a settings file that named the checkout's absolute
+       path, so a clone in another folder built every level again from its clock tree, although
+       its inputs were unchanged.
+     - low
+     - The settings files name paths relative to the checkout (``settings_text`` in the
+       ``Makefile``, commit 89d1218).
+     - Two clones in different folders wrote equal settings files for every level's tree and
+       route stages; before the change they differed, and the trial's clone of the eleventh
+       pass built the slice's tree again.
+   * - L53
+     - Two top registers (``u_registers.response_data[25]`` and ``[30]``) stand 84.5 ps after the
+       register mean at SS with no leaf of their clock within 40 um, so the ECO's late-register
+       rule leaves them: the top's clock report reads 636.5 ps of insertion (limit 600 ps) and
+       119.2 ps of skew at SS, and flat timing 130.1 ps of flat skew. On the reset from the
+       top's ``reset_core`` into control, three hold buffers of the top's ECO (107 ps) take flat
+       setup to -48.7 ps at SS.
+     - high
+     - None yet.
+     - Clock reports and flat timing, run record *Eleventh closure pass*.
    * - L37
      - The slice's second ECO pass stopped twice with a segmentation fault in OpenROAD at its
        first cell swap: ``repair_timing`` takes detailed-routing parasitics when every net is

@@ -201,6 +201,7 @@ register nearest the mean as the reference pin of every ``clk`` port delay.
      - Fifth closure pass (ps)
      - Sixth closure pass (ps)
      - Seventh closure pass (ps)
+     - Eleventh closure pass (ps)
    * - SS
      - 550
      - 25
@@ -208,6 +209,7 @@ register nearest the mean as the reference pin of every ``clk`` port delay.
      - 505.8
      - 531.4
      - 505.5
+     - 492.2
    * - TT
      - 375
      - 20
@@ -215,6 +217,7 @@ register nearest the mean as the reference pin of every ``clk`` port delay.
      - 367.3
      - 381.6
      - 371.2
+     - 362.9
    * - FF
      - 280
      - 15
@@ -222,6 +225,7 @@ register nearest the mean as the reference pin of every ``clk`` port delay.
      - 286.6
      - 294.3
      - 294.7
+     - 289.2
 
 The measured figures are the sign-off command's mean clock arrival at the top's 332 ``clk`` port
 registers, from the ``clk`` pin: in the top's sign-off of the fifth closure pass (run record
@@ -233,9 +237,12 @@ registers lie within 10.3 ps of the mean at SS (limit 50 ps). The first-layout f
 mean over the top's registers. In the fifth pass five of the dispatch station's port registers
 were clocked about 100 ps after the mean at SS; the sixth pass places the station in the
 channel's centre. The seventh pass builds the top's own trees to the partitions' latency, which
-brought the SS arrival down by 26 ps. The chip's clock tree must be balanced to the arrival of
-the signed-off layout; until release 1.0 the seventh pass's figures are the best estimate
-(``signoff/pending``, README).
+brought the SS arrival down by 26 ps. The eleventh pass's figures come from the top's sign-off
+in its clean ``make signoff`` (run record *Eleventh closure pass*, commit 8d92488), whose
+``clocks`` check passed (port skew 45.6 ps at SS) while ``slack`` and ``electrical`` failed.
+The chip's clock tree must be balanced to the arrival of the signed-off layout; until release
+1.0 the seventh pass's figures, from a top that passed every timing check of the sign-off
+command, are the best estimate (``signoff/pending``, README).
 
 AXI clock
 ---------

@@ -759,3 +759,63 @@ sign-off command's figures with the built trees and extracted parasitics, and th
      - 
      - 
      - *Tenth closure pass*
+   * - eleventh pass, ``make signoff`` in a clean clone of 8d92488 on a new machine, control
+     - ``vrf_ctrl``
+     - GDS; SIGNOFF PASS, 25 checks passed, and with ``--release`` (26)
+     - +4.2
+     - 0
+     - +4.6
+     - 
+     - 0
+     - 1,885
+     - *Eleventh closure pass*
+   * - eleventh pass, the same run, slice
+     - ``vrf_slice``
+     - GDS; SIGNOFF PASS, 26 checks passed, and with ``--release`` (27)
+     - +1.4
+     - 0
+     - +3.2
+     - 
+     - 0
+     - 3,234
+     - *Eleventh closure pass*
+   * - eleventh pass, the same run, top after its ECO's second pass
+     - ``nidd_vrf``
+     - GDS; SIGNOFF FAIL on ``slack`` and ``electrical`` (27 slew pins at SS), 26 checks passed; clock reports fail at SS and TT
+     - -11.6
+     - -17.1
+     - +4.0
+     - 0
+     - 0
+     - 649
+     - *Eleventh closure pass*
+   * - eleventh pass, the same run, ``make flat-timing``
+     - flat
+     - fail: flat skew 130.1 ps at SS
+     - -48.7
+     - -2,325.8
+     - -5.7
+     - 
+     - 
+     - 
+     - *Eleventh closure pass*
+   * - eleventh pass, trial: north strip 3.78 um, the top from its floorplan to global route
+     - ``nidd_vrf``
+     - global route, 95 slew violations; not taken
+     - -165.3
+     - -2,489.5
+     - 
+     - 0
+     - 
+     - 
+     - *Eleventh closure pass*
+   * - eleventh pass, trial: the top's ECO with slew buffers (commit f94dd98's step) on this run's routed top; ``signoff run --only slack,electrical,clocks``
+     - ``nidd_vrf``
+     - ECO, first pass kept; ``electrical`` and ``clocks`` pass, ``slack`` fails
+     - -3.8
+     - -5.9
+     - -2.7
+     - 
+     - 
+     - 
+     - *Eleventh closure pass*

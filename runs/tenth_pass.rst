@@ -113,6 +113,6 @@ Open after this pass
 --------------------
 
 - The top's ECO and sign-off, and flat timing across the levels, on databases with this pass's
-  ECO stage: they need ``make signoff`` again from an empty ``build/``, whose partitions'
-  stages take about three hours before the top can start.
+  ECO stage: they need ``make signoff`` again from an empty ``build/`` (run record *Eleventh
+  closure pass*).
 - The row ``flat_timing`` in ``signoff/pending`` still holds the seventh pass's figures.

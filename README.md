@@ -8,19 +8,26 @@ configuration and conflict statistics sit behind AXI4-Lite. The block is built i
 1.0 GHz as four hardened lane slices (`vrf_slice`), a control partition (`vrf_ctrl`) and top
 logic (`nidd_vrf`), with 32 macros.
 
-![Routed top level of the seventh closure pass](runs/pictures/nidd_vrf_seventh_routed.png)
+![Routed top level of the eleventh closure pass](runs/pictures/nidd_vrf_eleventh_routed.png)
 
-The design is **not signed off**, and release 1.0 has not been made. In the tenth closure pass
-(run record *Tenth closure pass*: `make signoff` on commit 02c03d9, in the
-ninth pass's clean checkout, whose stages up to the partitions' routed and filled databases kept
-their results by input hash), both partitions give **SIGNOFF PASS**, and again with
-`signoff run --release`: the slice (`vrf_slice`) with setup +1.4 ps at SS and hold +3.2 ps at
-FF, control (`vrf_ctrl`) with +4.2 ps and +4.6 ps. Their ECO stage now keeps the clock nets'
-wires when it routes again, and the slice's ECO route starts with the whole block; in the eighth
-and ninth passes the slice had missed setup or hold after its ECO. The run reached the top's ECO stage and ended
-there when its machine was shut down, so the top's sign-off, flat timing and the reports of this
-pass have not run, and the sign-off command's recorded runs of this pass were lost with its
-`build/` folder.
+The design is **not signed off**, and release 1.0 has not been made. The eleventh closure pass
+(run record *Eleventh closure pass*) is one `make signoff` from a clean clone of commit 8d92488
+on an empty `build/`, 3 hours 13 minutes from synthesis to the last report. In it both
+partitions give **SIGNOFF PASS**, and again with `signoff run --release`: the slice
+(`vrf_slice`) with setup +1.4 ps at SS and hold +3.2 ps at FF, control (`vrf_ctrl`) with
++4.2 ps and +4.6 ps, the tenth pass's figures repeated from synthesis on. The top (`nidd_vrf`)
+gives **SIGNOFF FAIL** on two checks, `slack` (setup -11.6 ps at SS on two `dsp_opcode`
+outputs) and `electrical` (27 pins over the slew limit at SS), and passes the other 26, `drc`,
+`lvs`, `ir` and `clocks` among them; its clock reports fail at SS and TT (insertion 636.5 ps and
+skew 119.2 ps from one late register), and flat timing fails (setup -48.7 ps at SS on the reset
+into control, hold -5.7 ps at FF, flat skew 130.1 ps at SS). The cause found is in the top's
+routes: nets of the channel and of the north strip were routed over the partitions at several
+times their length, which the ECO's repairs, judging on placement estimates, do not see
+(design review L51 and L53). A step of the top's ECO committed since (commit f94dd98) puts a
+buffer beside the driver of each net whose extracted slew is over 288 ps; on this run's routed
+top it cleared every slew violation and left setup -3.8 ps at SS and hold -2.7 ps at FF in the
+sign-off command, and `make signoff` has not run with it yet. The tenth pass's run had ended in
+the top's ECO when its machine was shut down.
 
 Every open item is listed in `signoff/pending` with its figure. The earlier passes are recorded
 in `runs/`: in the *Seventh closure pass* (commit 8583d83) every level passed the
@@ -50,17 +57,17 @@ that gave it and the commit it was run on. Sign-off figures come from
 | Conflict-free stream | 1 per cycle, at most 9 cycles | 1 per cycle, 6 to 7 cycles | bench `+test=stream` | 048dee1 |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | sign-off `coverage` | slice 9344b6f, control c2a9307 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | top 29 and 20; slice and control pass the sign-off `mutants` check | sign-off `mutants` | 7208048 |
-| Setup at SS, sign-off | WNS 0 | tenth pass: slice +1.4 ps, control +4.2 ps, top not run (-100.5 ps as routed, before its ECO); seventh pass: slice +1.8 ps, control +0.4 ps, top +9.7 ps | run records *Tenth closure pass*, *Seventh closure pass* | 02c03d9, 8583d83 |
-| Hold at FF, sign-off | WNS 0 | tenth pass: slice +3.2 ps, control +4.6 ps, top not run (-33.4 ps as routed, before its ECO); seventh pass: slice +4.7 ps, control +3.6 ps, top +4.2 ps | run records *Tenth closure pass*, *Seventh closure pass* | 02c03d9, 8583d83 |
-| Flat timing with parasitics | met at SS and FF | seventh pass: func at SS setup +4.9 ps, hold +9.5 ps; func at FF setup +173.6 ps, hold -1.6 ps (`in_kind[1]` into the intake queue); shift at SS setup +869.8 ps, hold +9.5 ps; shift at FF hold -5.7 ps (`scan_in[10]` into control) | `runs/seventh_pass.rst` | 8583d83 |
-| Insertion delay | 600 ps (`clk`), 700 ps (`axi_clk`) | seventh pass, top's clock report at SS: `clk` 530.9 to 553.1 ps, `axi_clk` 520.3 to 525.0 ps | `runs/seventh_pass.rst` | 8583d83 |
-| Skew | 100 ps, flat across levels | seventh pass: top's clock report 22.2 ps at SS and 18.5 ps at FF; sign-off port skew 10.3 ps at SS (limit 50 ps); flat 125.0 ps at SS (over: the slices' macro read clocks against control's latest register) and 94.6 ps at FF; slice 42.8 ps and control 37.2 ps alone; eighth pass: the routed slice alone spans 36.9 ps with its macro read clocks (100.7 ps in the seventh), flat not run | `runs/seventh_pass.rst`, `runs/fifth_pass.rst`, `runs/eighth_pass.rst` | 8583d83, 00ffcf2, b07cb44 |
-| Tap arrivals of the H-tree | within 25 ps | seventh pass: 20.6 ps at SS (171.6 to 192.2 ps) and 15.7 ps at FF | `make clock-report-nidd_vrf-slow`, `-fast`; `runs/seventh_pass.rst` | 8583d83 |
+| Setup at SS, sign-off | WNS 0 | eleventh pass: slice +1.4 ps, control +4.2 ps, top -11.6 ps (`dsp_opcode[10]`, 2 endpoints); seventh pass: slice +1.8 ps, control +0.4 ps, top +9.7 ps | run records *Eleventh closure pass*, *Seventh closure pass* | 8d92488, 8583d83 |
+| Hold at FF, sign-off | WNS 0 | eleventh pass: slice +3.2 ps, control +4.6 ps, top +4.0 ps; seventh pass: slice +4.7 ps, control +3.6 ps, top +4.2 ps | run records *Eleventh closure pass*, *Seventh closure pass* | 8d92488, 8583d83 |
+| Flat timing with parasitics | met at SS and FF | eleventh pass: func at SS setup -48.7 ps (the reset into control), hold +14.3 ps; at FF setup +112.5 ps, hold -5.7 ps (control into the station), func and shift alike; seventh pass: func at SS setup +4.9 ps, hold +9.5 ps, at FF hold -1.6 ps, shift at FF hold -5.7 ps | run records *Eleventh closure pass*, *Seventh closure pass* | 8d92488, 8583d83 |
+| Insertion delay | 600 ps (`clk`), 700 ps (`axi_clk`) | eleventh pass, top's clock report at SS: `clk` 517.3 to 636.5 ps (over, at `u_registers.response_data[30]`), `axi_clk` 513.2 to 518.2 ps; seventh pass: `clk` 530.9 to 553.1 ps | run records *Eleventh closure pass*, *Seventh closure pass* | 8d92488, 8583d83 |
+| Skew | 100 ps, flat across levels | eleventh pass: top's clock report 119.2 ps at SS and 102.5 ps at TT (over, one late register); sign-off port skew 45.6 ps at SS (limit 50 ps); flat 130.1 ps at SS and 103.5 ps at FF (over, the same register), each slice alone 38.3 ps or less; seventh pass: top's clock report 22.2 ps at SS, port skew 10.3 ps, flat 125.0 ps at SS | run records *Eleventh closure pass*, *Seventh closure pass* | 8d92488, 8583d83 |
+| Tap arrivals of the H-tree | within 25 ps | eleventh pass: 8.8 ps at SS (170.6 to 179.4 ps); seventh pass: 20.6 ps at SS and 15.7 ps at FF | `make clock-report-nidd_vrf-slow`, `-fast`; run records *Eleventh closure pass*, *Seventh closure pass* | 8d92488, 8583d83 |
 | `wclk` early at FF | at least 50 ps | 59.5 to 86.4 ps | `make clock-report-vrf_slice-fast` | d641d6e |
-| Hold buffers | under 10% of cell area | seventh pass: top 1.83% (clock report); fifth pass: slice 3.41%; third rebuild: control 1.31% | `runs/seventh_pass.rst`, `runs/fifth_pass.rst`, `runs/third_rebuild.rst` | 8583d83, 00ffcf2, 15ec13a |
-| Clock-pin slew at TT, sign-off | 60 ps | seventh pass: top 34.8 ps; fifth pass: slice 38.4 ps, control 23.9 ps | `runs/seventh_pass.rst`, `runs/fifth_pass.rst` | 8583d83, 00ffcf2 |
-| Static IR drop, sign-off | 1% partitions, 2% top | fifth pass: slice 0.83%, control 0.31%; seventh pass: top 1.54% | `runs/fifth_pass.rst`, `runs/seventh_pass.rst` | 00ffcf2, 8583d83 |
-| Router violations and DRC | none | fifth pass: 0 at every level, DRC clean in both partitions; seventh pass: top 0, DRC clean on the deck's 113 of 561 windows | `runs/fifth_pass.rst`, `runs/seventh_pass.rst` | 00ffcf2, 8583d83 |
+| Hold buffers | under 10% of cell area | eleventh pass: top 1.74% (clock report); fifth pass: slice 3.41%; third rebuild: control 1.31% | run records *Eleventh closure pass*, *Fifth closure pass*, *Third closure rebuild* | 8d92488, 00ffcf2, 15ec13a |
+| Clock-pin slew at TT, sign-off | 60 ps | eleventh pass: top 37.8 ps, slice 39.8 ps, control 23.9 ps | run record *Eleventh closure pass* (sign-off `clocks`) | 8d92488 |
+| Static IR drop, sign-off | 1% partitions, 2% top | eleventh pass: slice 0.83%, control 0.31%, top 1.54% | run record *Eleventh closure pass* (sign-off `ir`) | 8d92488 |
+| Router violations and DRC | none | eleventh pass: 0 at every level; DRC clean on the deck's windows (slice 36 of 112, control 36 of 44, top 113 of 561) | run record *Eleventh closure pass* | 8d92488 |
 | Cells as placed (4 slices, control, top) | about 106,000 and 32 macros | 102,762 and 32 macros | `runs/first_synthesis.rst` | 4069b4d |
 | Utilization | 48% slice, 62% control at the start | 48% and 62% at the floorplan, 54.7% and 69.5% routed | `runs/closure.rst` | 4db1593, d641d6e |
 | Die | near 2:1, at most 53,500 um2 | 322.272 x 164.16 um, 1.96:1, 52,904 um2 | `runs/die_outline.rst` | be8d9b5 |
@@ -104,7 +111,7 @@ inputs is unchanged, so a new checkout rebuilds only what its files change.
 
 What is closed: SIGNOFF PASS at every level on the seventh closure pass's databases (the top
 in a second run after its stale pending row was removed), and both partitions' SIGNOFF PASS,
-with `--release` too, on the tenth pass's databases; the
+with `--release` too, from one clean `make signoff` in the eleventh pass; the
 specification, the interface and both design reviews with the reviews of every layout; the RTL
 of every level, frozen; the bench, with 100% line and branch coverage; the reshaped floorplan
 (die 1.96:1 under the area goal), buffered ports and scan outputs, the grid derived from the
@@ -113,12 +120,11 @@ top's trees to the same latency at both corners, the H-tree with matched taps (w
 at SS) and the forwarded `axi_aclk`; the ECO stage with its second pass judged one corner at a
 time, and the hand-off scripts with their failing cases.
 
-What is open is listed in `signoff/pending`, each row with its figure. In short: flat timing
-across the levels (seventh pass: hold at FF by 1.6 ps and 5.7 ps, and flat skew at SS from the
-slices' early macro read clocks and control's late tap), the top's ECO and sign-off on
-databases of the current ECO stage (the tenth pass ended in the top's ECO), and the release
-run. Release 1.0 and the hand-off
-views wait for these.
+What is open is listed in `signoff/pending`, each row with its figure. In short: the top's
+setup (-11.6 ps at SS) and slew (27 pins at SS) in the sign-off command, its clock reports (one
+late register: insertion 636.5 ps, skew 119.2 ps at SS), flat timing across the levels (setup
+-48.7 ps at SS, hold -5.7 ps at FF, flat skew 130.1 ps), and the release run. Release 1.0 and
+the hand-off views wait for these.
 
 The project's own checks stand beside the sign-off command where it measures nothing: the scan
 shift simulation, the four-state simulation, the floorplan check, the clock and layout reports,
