@@ -716,6 +716,16 @@ record *Closure rebuild*.
      - high
      - None yet.
      - Clock reports and flat timing, run record *Eleventh closure pass*.
+   * - L54
+     - The partitions' timing views give each input a scalar setup and hold constraint and no
+       slew limit. At the top, control's ``reset`` pin, on one BUFx24 net that also reaches
+       three slices (81.2 fF), sees 505.5 ps of slew at SS, and control's outputs reach their
+       loads, among them slices' input pins, with up to 749.7 ps: neither the top's repairs nor
+       the sign-off command's ``electrical`` check judges those pins, and the view reads the
+       reset path at +85.1 ps where flat timing reads -48.7 ps.
+     - high
+     - None yet.
+     - Flat timing and the top's ECO sessions, run record *Eleventh closure pass*.
    * - L37
      - The slice's second ECO pass stopped twice with a segmentation fault in OpenROAD at its
        first cell swap: ``repair_timing`` takes detailed-routing parasitics when every net is

@@ -138,7 +138,19 @@ placement estimates.
 
 Late register. ``u_registers.response_data[30]`` and ``[25]`` stand 84.5 ps after the
 register mean with no leaf of their clock within 40 um, so the ECO's late-register rule
-left them.
+left them. Their synchronous reset comes from ``u_clk_reset_sync.reset_core``, whose output
+also feeds the partitions' reset pins, and the hold repair for the late registers put three
+buffers (107 ps at SS) on that shared output.
+
+Reset into the partitions. One BUFx24 (``wire3800``) drives the reset of control and of three
+slices over the channel, 81.2 fF at SS, and control's ``reset`` pin sees 505.5 ps of slew. The
+partitions' timing views give their inputs scalar setup and hold constraints (control's
+``reset``: 115.7 ps of setup at SS) and no slew limit, so neither the top's repairs nor the
+sign-off command's ``electrical`` check sees that slew, and the view reads the path as
++85.1 ps at SS where flat timing, in which control's reset input buffer takes 303.7 ps behind
+that slew, reads -48.7 ps. The slew buffers of the trial below found 57 of control's outputs
+over 288 ps at their loads (up to 749.7 ps), among them slices' input pins, which the sign-off
+command does not judge either.
 
 Trials on this run's databases
 ------------------------------
@@ -203,6 +215,9 @@ Open after this pass
   in the sign-off command, and its clock reports at SS and TT: rows in ``signoff/pending``.
 - Flat timing: setup -48.7 ps at SS (the reset into control through the ECO's hold buffers),
   hold -5.7 ps at FF, flat skew 130.1 ps at SS from the late top register.
+- The partitions' views: their inputs need a slew limit and constraints that follow the input
+  slew, or the top's nets into them need a slew target of their own, so that the top's repairs
+  and the sign-off command see what flat timing sees.
 - The causes above are in the top's placement: cells of one strip's logic spread across the
   strips and the flanks, and routes that leave the strips. They need a change of the top's
   floorplan or placement, judged at global route, before another full run.
