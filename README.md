@@ -23,11 +23,11 @@ skew 119.2 ps from one late register), and flat timing fails (setup -48.7 ps at 
 into control, hold -5.7 ps at FF, flat skew 130.1 ps at SS). The cause found is in the top's
 routes: nets of the channel and of the north strip were routed over the partitions at several
 times their length, which the ECO's repairs, judging on placement estimates, do not see
-(design review L51 and L53). A step of the top's ECO committed since (commit f94dd98) puts a
+(design review L51, L53 and L54). A step of the top's ECO committed since (commit f94dd98) puts a
 buffer beside the driver of each net whose extracted slew is over 288 ps; on this run's routed
 top it cleared every slew violation and left setup -3.8 ps at SS and hold -2.7 ps at FF in the
-sign-off command, and `make signoff` has not run with it yet. The tenth pass's run had ended in
-the top's ECO when its machine was shut down.
+sign-off command, and `make signoff` has not run with it yet. The tenth pass's run (run record *Tenth closure
+pass*) had ended in the top's ECO when its machine was shut down.
 
 Every open item is listed in `signoff/pending` with its figure. The earlier passes are recorded
 in `runs/`: in the *Seventh closure pass* (commit 8583d83) every level passed the
