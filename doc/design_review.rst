@@ -709,7 +709,9 @@ record *Closure rebuild*.
    * - L53
      - Two top registers (``u_registers.response_data[25]`` and ``[30]``) stand 84.5 ps after the
        register mean at SS with no leaf of their clock within 40 um, so the ECO's late-register
-       rule leaves them: the top's clock report reads 636.5 ps of insertion (limit 600 ps) and
+       rule leaves them. They stand at the die's west edge (x 1.1 um, beside the AXI ports), on
+       the net of an ECO clock repeater 67 um east of them; the five leaves within 20 um are
+       ``axi_clk``'s: the top's clock report reads 636.5 ps of insertion (limit 600 ps) and
        119.2 ps of skew at SS, and flat timing 130.1 ps of flat skew. On the reset from the
        top's ``reset_core`` into control, three hold buffers of the top's ECO (107 ps) take flat
        setup to -48.7 ps at SS.

@@ -138,7 +138,9 @@ placement estimates.
 
 Late register. ``u_registers.response_data[30]`` and ``[25]`` stand 84.5 ps after the
 register mean with no leaf of their clock within 40 um, so the ECO's late-register rule
-left them. Their synchronous reset comes from ``u_clk_reset_sync.reset_core``, whose output
+left them. They stand at the die's west edge (x 1.1 um), beside the AXI ports, on the net of
+the ECO's clock repeater ``clock_repeater3772``, 67 um east of them, and reach 636.5 ps at SS;
+the five leaves within 20 um of them belong to ``axi_clk``. Their synchronous reset comes from ``u_clk_reset_sync.reset_core``, whose output
 also feeds the partitions' reset pins, and the hold repair for the late registers put three
 buffers (107 ps at SS) on that shared output.
 
