@@ -76,6 +76,9 @@ module nidd_vrf (
   logic        axi_reset_port_seen;
   logic        axi_reset_seen;
   logic        axi_quiet;
+  logic        axi_reset_async;
+  logic        axi_reset_chain;
+  logic        axi_response_held;
 
   // INTAKE HEAD
   logic        intake_valid;
@@ -130,32 +133,40 @@ module nidd_vrf (
 
   // RESET SYNCHRONIZERS
   vrf_reset_sync u_clk_reset_sync (
-    .clk        (clk),
-    .reset_n    (rst_n),
-    .reset_port (clk_reset_port),
-    .reset_core (clk_reset)
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .reset_async (),
+    .reset_port  (clk_reset_port),
+    .reset_core  (clk_reset),
+    .reset_chain ()
   );
 
   // The AXI reset is also synchronized to clk, for the divider and the register block.
   vrf_reset_sync u_axi_reset_clk_sync (
-    .clk        (clk),
-    .reset_n    (rst_axi_n),
-    .reset_port (axi_reset_port_seen),
-    .reset_core (axi_reset_seen)
+    .clk         (clk),
+    .reset_n     (rst_axi_n),
+    .reset_async (),
+    .reset_port  (axi_reset_port_seen),
+    .reset_core  (axi_reset_seen),
+    .reset_chain ()
   );
 
   vrf_reset_sync u_axi_reset_sync (
-    .clk        (axi_clk),
-    .reset_n    (rst_axi_n),
-    .reset_port (axi_reset_port),
-    .reset_core (axi_reset)
+    .clk         (axi_clk),
+    .reset_n     (rst_axi_n),
+    .reset_async (axi_reset_async),
+    .reset_port  (axi_reset_port),
+    .reset_core  (axi_reset),
+    .reset_chain (axi_reset_chain)
   );
 
   // CLOCK DIVIDER
-  // The divider stops axi_clk only once the AXI domain is in reset with its valids, readies and
-  // request toggle low. These are axi_clk registers, read in clk on a timed path.
-  assign axi_quiet = axi_reset & axi_reset_port & !axi_awready & !axi_wready & !axi_arready
-                     & !axi_bvalid & !axi_rvalid & !request_toggle;
+  // The divider stops axi_clk only once every stage of the AXI reset chain is set and the slave
+  // holds no response, ready or request toggle. Stages without a preset power up at either
+  // value, and a clock stopped before they are set would release the readies early. These are
+  // axi_clk registers, read in clk on a timed path.
+  assign axi_quiet = axi_reset_chain & !axi_awready & !axi_wready & !axi_arready
+                     & !axi_response_held & !request_toggle;
 
   vrf_clock_divider u_clock_divider (
     .clk            (clk),
@@ -378,6 +389,7 @@ module nidd_vrf (
   vrf_axi_slave u_axi_slave (
     .axi_clk         (axi_clk),
     .reset           (axi_reset),
+    .reset_async     (axi_reset_async),
     .reset_port      (axi_reset_port),
     .clk_reset_port  (clk_reset_port),
     .axi_awvalid     (axi_awvalid),
@@ -404,7 +416,8 @@ module nidd_vrf (
     .request_strobe  (request_strobe),
     .response_toggle (response_toggle),
     .response_error  (response_error),
-    .response_data   (response_data)
+    .response_data   (response_data),
+    .response_held   (axi_response_held)
   );
 
   // REGISTERS

@@ -2,6 +2,7 @@
 module vrf_axi_slave (
   input  logic        axi_clk,
   input  logic        reset,
+  input  logic        reset_async,               // high from the assertion of rst_axi_n, at once
   input  logic        reset_port,
   input  logic        clk_reset_port,            // clk domain, sampled on axi_clk edges
 
@@ -32,7 +33,8 @@ module vrf_axi_slave (
   output logic [3:0]  request_strobe,
   input  logic        response_toggle,
   input  logic        response_error,
-  input  logic [31:0] response_data
+  input  logic [31:0] response_data,
+  output logic        response_held              // a response waits for its handshake
 );
 
   logic       aw_fire;
@@ -57,6 +59,8 @@ module vrf_axi_slave (
   logic       bresp_error;
   logic       rresp_error;
   logic       ready_allowed;
+  logic       bvalid;
+  logic       rvalid;
 
   // HANDSHAKES
   assign aw_fire = axi_awvalid & axi_awready;
@@ -115,16 +119,23 @@ module vrf_axi_slave (
   assign aw_held_next = !reset & (aw_held ? !write_done : aw_fire);
   assign w_held_next = !reset & (w_held ? !write_done : w_fire);
   assign ar_held_next = !reset & (ar_held ? !read_done : ar_fire);
-  assign bvalid_next = !reset & (axi_bvalid ? !axi_bready : write_done);
-  assign rvalid_next = !reset & (axi_rvalid ? !axi_rready : read_done);
+  assign bvalid_next = !reset & (bvalid ? !axi_bready : write_done);
+  assign rvalid_next = !reset & (rvalid ? !axi_rready : read_done);
 
   always_ff @(posedge axi_clk) begin
     aw_held <= aw_held_next;
     w_held <= w_held_next;
     ar_held <= ar_held_next;
-    axi_bvalid <= bvalid_next;
-    axi_rvalid <= rvalid_next;
+    bvalid <= bvalid_next;
+    rvalid <= rvalid_next;
   end
+
+  // A slave drives BVALID and RVALID low during an AXI reset. The core reset clears the
+  // response registers only some axi_clk edges after the assertion, so the outputs are held
+  // low from the assertion itself, and a response is lost.
+  assign axi_bvalid = bvalid & !reset_async;
+  assign axi_rvalid = rvalid & !reset_async;
+  assign response_held = bvalid | rvalid;
 
   // RESPONSES
   always_ff @(posedge axi_clk) begin

@@ -6,7 +6,8 @@ module vrf_sync #(
   input  logic clk,
   input  logic preset,          // asynchronous, active high; tie low for a plain synchronizer
   input  logic data_in,
-  output logic data_out
+  output logic data_out,
+  output logic [STAGES-1:0] stages            // every stage, the last one being data_out
 );
 
   logic [STAGES-1:0] stage;
@@ -20,5 +21,6 @@ module vrf_sync #(
   end
 
   assign data_out = stage[STAGES-1];
+  assign stages = stage;
 
 endmodule

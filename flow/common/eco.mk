@@ -151,10 +151,13 @@ $(addprefix eco-,$(PARTITIONS)): eco-%: final-%
 # to a leaf of their tree beside them (eco.tcl, LATE REGISTERS): the fifth closure pass's top
 # had five registers on a leaf 200 um away, 100.4 ps past the port registers' mean at SS. Its
 # nets with a load over 288 ps of slew on the extracted wires (90% of the 320 ps limit) get a
-# buffer beside their driver before the repairs (eco.tcl, SLEW ON ROUTED WIRES).
+# buffer beside their driver before the repairs (eco.tcl, SLEW ON ROUTED WIRES). Its hold is
+# repaired to 12 ps rather than 5 ps: in the eleventh closure pass the top's sign-off read
+# +4.0 ps of hold at FF on the partitions' views, and flat timing -5.7 ps on a path from
+# control into the station.
 eco-nidd_vrf: final-nidd_vrf $(addprefix eco-,$(PARTITIONS)) $(addprefix abstract-,$(PARTITIONS))
 	$(call staged,$(ECO_BUILD)/nidd_vrf/eco/final.odb,$(ECO_SOURCE)/nidd_vrf/final.odb.hash flow/common/eco.tcl $(eco_scripts) flow/common/vt_swap.tcl flow/common/eco.mk \
 	  flow/nidd_vrf/eco_constraints.tcl $(call sdc_input,nidd_vrf) $(top_views) \
 	  $(foreach level,$(PARTITIONS),$(ECO_BUILD)/$(level)/eco/final.odb.hash),\
 	  $(call eco_run,nidd_vrf,$(top_route_settings) ADDITIONAL_GDS='$(partition_gds)' \
-	    ECO_CONSTRAINTS=$(CURDIR)/flow/nidd_vrf/eco_constraints.tcl ECO_LATE_REGISTER=50 ECO_SLEW_BUFFER_PS=288))
+	    ECO_CONSTRAINTS=$(CURDIR)/flow/nidd_vrf/eco_constraints.tcl ECO_LATE_REGISTER=50 ECO_SLEW_BUFFER_PS=288 ECO_HOLD_MARGIN=12))

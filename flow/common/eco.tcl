@@ -329,8 +329,12 @@ rename design_is_routed eco_design_is_routed
 proc design_is_routed {args} {
   return 0
 }
+set hold_margin 5
+if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
 repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 rename design_is_routed {}
 rename eco_design_is_routed design_is_routed
 

@@ -88,29 +88,58 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# OUTSIDE CLOCK TOLERANCE
+# Chip integration clocks the registers outside the clk ports at the mean clk arrival at the
+# port registers, within 25 ps at SS, 20 ps at TT and 15 ps at FF. An outside register clocked
+# late launches later and one clocked early captures earlier, so every -max delay of a clk port
+# grows by the tolerance. One clocked early launches earlier and one clocked late captures later,
+# so every -min delay is the tolerance below zero. The corner comes from sign-off's
+# SIGNOFF_CORNER, or from a session that loads one corner (CORNERS, or CORNER in flat timing).
+# A flow session that loads several corners takes the slow corner's tolerance for setup and the
+# fast corner's for hold, the corners at which each binds.
+set tolerance_at {slow 25 typical 20 fast 15 SS 25 TT 20 FF 15}
+set tolerance_corner ""
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+  set tolerance_corner $::env(SIGNOFF_CORNER)
+  if {![dict exists $tolerance_at $tolerance_corner]} {
+    error "no clock arrival tolerance for corner $tolerance_corner"
+  }
+} elseif {[info exists ::env(CORNERS)] && [dict exists $tolerance_at $::env(CORNERS)]} {
+  set tolerance_corner $::env(CORNERS)
+} elseif {[info exists ::env(CORNER)] && [dict exists $tolerance_at $::env(CORNER)]} {
+  set tolerance_corner $::env(CORNER)
+}
+if {$tolerance_corner eq ""} {
+  set late_tolerance [dict get $tolerance_at slow]
+  set early_tolerance [dict get $tolerance_at fast]
+} else {
+  set late_tolerance [dict get $tolerance_at $tolerance_corner]
+  set early_tolerance $late_tolerance
+}
+
 # INTAKE
 set intake_delay [expr {$mode eq "shift" ? 0.4 * $period : 400}]
 set intake_inputs [get_ports in_* -filter "direction == input"]
-set_input_delay {*}$outside -max $intake_delay $intake_inputs
-set_input_delay {*}$outside -min 0 $intake_inputs
-set_output_delay {*}$outside -max $intake_delay [get_ports in_ready]
-set_output_delay {*}$outside -min 0 [get_ports in_ready]
+set_input_delay {*}$outside -max [expr {$intake_delay + $late_tolerance}] $intake_inputs
+set_input_delay {*}$outside -min [expr {-$early_tolerance}] $intake_inputs
+set_output_delay {*}$outside -max [expr {$intake_delay + $late_tolerance}] [get_ports in_ready]
+set_output_delay {*}$outside -min [expr {-$early_tolerance}] [get_ports in_ready]
 
 # DISPATCH
 set dispatch_delay [expr {$mode eq "shift" ? 0.4 * $period : 450}]
-set_input_delay {*}$outside -max $dispatch_delay [get_ports dsp_ready]
-set_input_delay {*}$outside -min 0 [get_ports dsp_ready]
+set_input_delay {*}$outside -max [expr {$dispatch_delay + $late_tolerance}] [get_ports dsp_ready]
+set_input_delay {*}$outside -min [expr {-$early_tolerance}] [get_ports dsp_ready]
 set dispatch_outputs [get_ports dsp_* -filter "direction == output"]
-set_output_delay {*}$outside -max $dispatch_delay $dispatch_outputs
-set_output_delay {*}$outside -min 0 $dispatch_outputs
+set_output_delay {*}$outside -max [expr {$dispatch_delay + $late_tolerance}] $dispatch_outputs
+set_output_delay {*}$outside -min [expr {-$early_tolerance}] $dispatch_outputs
 
 # WRITE-BACK
 set writeback_delay [expr {$mode eq "shift" ? 0.4 * $period : 500}]
 set writeback_inputs [get_ports wb_* -filter "direction == input"]
-set_input_delay {*}$outside -max $writeback_delay $writeback_inputs
-set_input_delay {*}$outside -min 0 $writeback_inputs
-set_output_delay {*}$outside -max $writeback_delay [get_ports wb_ready]
-set_output_delay {*}$outside -min 0 [get_ports wb_ready]
+set_input_delay {*}$outside -max [expr {$writeback_delay + $late_tolerance}] $writeback_inputs
+set_input_delay {*}$outside -min [expr {-$early_tolerance}] $writeback_inputs
+set_output_delay {*}$outside -max [expr {$writeback_delay + $late_tolerance}] [get_ports wb_ready]
+set_output_delay {*}$outside -min [expr {-$early_tolerance}] [get_ports wb_ready]
 
 # AXI4-LITE
 # The master runs on axi_aclk, so these delays count from that port.
@@ -125,10 +154,10 @@ set_output_delay -clock axi_aclk -min 0 $axi_outputs
 # TEST
 set test_delay [expr {0.4 * $period}]
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
-set_input_delay {*}$outside -max $test_delay $test_inputs
-set_input_delay {*}$outside -min 0 $test_inputs
-set_output_delay {*}$outside -max $test_delay [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_input_delay {*}$outside -max [expr {$test_delay + $late_tolerance}] $test_inputs
+set_input_delay {*}$outside -min [expr {-$early_tolerance}] $test_inputs
+set_output_delay {*}$outside -max [expr {$test_delay + $late_tolerance}] [get_ports scan_out*]
+set_output_delay {*}$outside -min [expr {-$early_tolerance}] [get_ports scan_out*]
 
 # In func the scan ports carry nothing to or from a functional register: scan_en is held low,
 # so every scan flop takes its D input, and the tester reads scan_out only in shift. The

@@ -5,7 +5,11 @@
 # Each corner's Liberty is written in a session of its own, because with several corners loaded
 # every view gets the slow clock-to-output. The SDC loses its set_driving_cell first, because
 # write_timing_model counts the input driver into every arc of the view.
+# The written views carry no slew limit on their inputs, so the top's repairs and sign-off
+# would not judge the slew that the top delivers to a partition pin. Each input gets the
+# cells' own limit of 320 ps, the same at every corner.
 ABSTRACT_CORNERS = slow fast typical
+INPUT_SLEW_LIMIT = 320
 EARLY_VIEWS = build/early_views
 
 # $(1) level, $(2) stage stem, $(3) database, $(4) its SDC, $(5) its SPEF or nothing, $(6) view folder
@@ -20,7 +24,9 @@ define write_abstract
 	  $(call orfs,$(1)) WORK_HOME=$$work FLOW_VARIANT=$$corner \
 	    ABSTRACT_SOURCE=$(2) CORNERS=$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	    do-generate_abstract > $(6)/$$corner.log 2>&1 && \
-	  cp $$results/$(1)_$$corner.lib $(6)/$(1)_$$corner.lib || exit 1; \
+	  sed -E 's/^( *)direction : input;/&\n\1max_transition : $(INPUT_SLEW_LIMIT);/' \
+	    $$results/$(1)_$$corner.lib > $(6)/$(1)_$$corner.lib && \
+	  grep -q 'max_transition : $(INPUT_SLEW_LIMIT);' $(6)/$(1)_$$corner.lib || exit 1; \
 	done && \
 	cp $$work/results/asap7/$(1)/slow/$(1).lef $(6)/$(1).lef
 endef
