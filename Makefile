@@ -173,6 +173,32 @@ test-scan-shift: place-vrf_ctrl
 	status=0; scripts/scan_shift.sh vrf_ctrl tests/cases/scan_shift/bypassed_flop.tcl > /dev/null 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "scan shift did not fail on a bypassed flop"; exit 1; fi
 
+# BENCH TESTS
+TESTS_BUILD ?= build/tests
+bench_sources = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+
+# The bench under a top that deposits a power-up state of the reset synchronizers, every other
+# register at zero, and reads ID from the first axi_aclk edge after the power-on reset.
+.PHONY: test-axi-power-on
+test-axi-power-on:
+	@mkdir -p $(TESTS_BUILD)/axi_power_on
+	verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --Mdir $(TESTS_BUILD)/axi_power_on/obj --top-module nidd_vrf_power_on -o power_on \
+	  views/fakeregfile_128x64.sv $(bench_sources) tests/axi_power_on/nidd_vrf_power_on.sv \
+	  > $(TESTS_BUILD)/axi_power_on/build.log 2>&1 || { tail -20 $(TESTS_BUILD)/axi_power_on/build.log; exit 1; }
+	@status=0; timeout 300 $(TESTS_BUILD)/axi_power_on/obj/power_on +test=power_on +period_ns=1 +verilator+rand+reset+0 \
+	  > $(TESTS_BUILD)/axi_power_on/run.log 2>&1 || status=$$?; \
+	grep -v '^- \|^$$' $(TESTS_BUILD)/axi_power_on/run.log || true; \
+	if [ $$status -ne 0 ] || [ "$$(grep -v '^- \|^$$' $(TESTS_BUILD)/axi_power_on/run.log | tail -n1)" != "BENCH PASS" ]; then \
+	  echo "test-axi-power-on: failed"; exit 1; \
+	fi
+
+# The workload on seeds 1 to 16, each at or above the threshold.
+.PHONY: workload-rate
+RATE_THRESHOLD ?= 0.85
+workload-rate:
+	tb/workload_rate.sh $(TESTS_BUILD)/workload_rate $(RATE_THRESHOLD)
+
 # SIGN-OFF
 # A run with --only or --early gets a folder of its own, because every run empties its folder.
 
@@ -252,7 +278,7 @@ signoff:
 # The function checks need no layout, so they run beside the partition flows.
 CI_STEPS := $(addprefix function-,$(LEVELS)) $(addprefix early-,$(LEVELS)) test-layout-report \
   check-floorplan test-check-floorplan xcheck test-xcheck $(addprefix scan-,$(PARTITIONS)) test-scan-shift \
-  coverage test-ir-split test-handoff test-eco-figures
+  coverage test-ir-split test-handoff test-eco-figures test-axi-power-on
 
 .PHONY: ci
 ci:

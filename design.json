@@ -60,7 +60,7 @@
       "+test=unbalanced",
       "+test=relaunch",
       "+test=errors",
-      "+test=axi",
+      "+test=axi +power_on_read",
       "+test=hazards",
       "+test=reset_clk",
       "+test=reset_axi",

@@ -16,8 +16,8 @@ mutants and give the coverage. The command allows twelve runs, and the bench has
 Bench runs
 ----------
 
-Every run starts with a power-on reset of both domains at the minimum length and arms its
-checks at the fourth edge of that reset. A watchdog ends a run after 50,000 cycles.
+Every run starts with a power-on reset of both domains at the minimum length, 20 cycles in the
+``axi`` run, and arms its checks at the fourth edge of that reset. A watchdog ends a run after 50,000 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -26,10 +26,11 @@ checks at the fourth edge of that reset. A watchdog ends a run after 50,000 cycl
      - What it drives
      - What it checks besides every dispatch
    * - ``+test=workload +seed=1``
-     - the sustained workload of the specification: 16 live waves of every size, operations
-       spread over the waves, ``dsp_ready`` high, write-backs 8 to 20 cycles after dispatch
-     - the dispatch rate over 8,000 cycles, printed as ``FIGURE dispatch_rate`` (0.85 or more),
-       and every register at the end
+     - the sustained workload of *Nidd-VRF specification*, Verification: 12,000 operations over
+       16 waves of fixed sizes, ``dsp_ready`` high, write-backs 8 to 20 cycles after dispatch
+     - the dispatch rate from the 1,200th to the 10,800th dispatch, printed as
+       ``FIGURE dispatch_rate``, and every register at the end. The bench prints the rate and
+       does not judge it
    * - ``+test=stream``
      - conflict-free operations of five waves with ``in_valid`` and ``dsp_ready`` held high
      - one intake and one dispatch in every cycle, each operation within 9 cycles, and no bank
@@ -48,9 +49,10 @@ checks at the fourth edge of that reset. A watchdog ends a run after 50,000 cycl
      - inactive waves, sources and destinations out of range, unused sources, reserved kinds,
        ends of inactive waves and a launch that does not fit
      - zero operands, ``dsp_error``, zero lane masks, ERRORS, REFUSED_LAUNCHES and STATUS
-   * - ``+test=axi``
-     - every register, unmapped and read-only addresses, byte strobes, STAT_CLEAR, DECAY_SHIFT
-       and the write address and data in every order
+   * - ``+test=axi +power_on_read``
+     - a read of ID offered from the first ``axi_aclk`` edge after a 20-cycle power-on reset,
+       then every register, unmapped and read-only addresses, byte strobes, STAT_CLEAR,
+       DECAY_SHIFT and the write address and data in every order
      - reset values, SLVERR, the halving of the conflict scores, and the counters in traffic
    * - ``+test=hazards``
      - a read taken from 7 cycles before to 2 cycles after a write-back of its register,
@@ -62,8 +64,11 @@ checks at the fourth edge of that reset. A watchdog ends a run after 50,000 cycl
      - ready outputs, cleared state, SLVERR on AXI requests that meet the reset, and traffic
        after it
    * - ``+test=reset_axi``
-     - resets of the AXI domain alone (see Reset tests)
-     - lost responses, CONTROL kept, the ``clk`` domain running on
+     - resets of the AXI domain alone (see Reset tests), first 24 against a pending response:
+       a read of DISPATCHES or a write of CONTROL reset 4 to 11 cycles after its offer, and a
+       raised response held by the master
+     - ``axi_bvalid`` and ``axi_rvalid`` low through every reset, lost responses, CONTROL kept,
+       the ``clk`` domain running on
    * - ``+test=reset_both``
      - resets of both domains, together and overlapping (see Reset tests)
      - as both runs above, and ``axi_aclk`` stopping low and starting again
@@ -72,7 +77,7 @@ checks at the fourth edge of that reset. A watchdog ends a run after 50,000 cycl
        kinds, operations out of range, refused launches and ends
      - every register after each round
 
-Two runs of the project's own stand beside the bench.
+Four runs of the project's own stand beside the bench.
 
 .. list-table::
    :header-rows: 1
@@ -85,6 +90,14 @@ Two runs of the project's own stand beside the bench.
    * - ``scripts/xcheck.sh``
      - a four-state simulation of the RTL that starts with every register unknown, holds both
        resets for the minimum length, then runs traffic and reports any unknown control output
+   * - ``make test-axi-power-on``
+     - the bench under a top that sets a power-up state of the reset synchronizers (the AXI
+       chain's plain stages split, its core reset set, the divider's quiet flag set), then a
+       power-on reset of 20 cycles and a read of ID from the first ``axi_aclk`` edge after it,
+       which must be taken at the fifth edge and answered OKAY
+   * - ``make workload-rate``
+     - the workload run on seeds 1 to 16, each judged against 0.85 on its dispatch and cycle
+       counts
 
 Reset tests
 -----------
@@ -156,5 +169,7 @@ Each reset run checks these at every reset:
   low from the thirteenth edge with both resets asserted, and running again ten edges after the
   earlier release. The bench allows one or two edges more than *Nidd-VRF interface*, because
   ``axi_aclk`` and ``clk`` rise in the same time step.
-- The AXI protocol checker judges every response from the fifth ``axi_aclk`` edge after
-  ``rst_axi_n`` falls.
+- The AXI protocol checker judges the release rules from the first ``axi_aclk`` edge after a
+  release. A ready high or a request taken before the fifth edge fails, and a request taken
+  must be answered. ``axi_bvalid`` and ``axi_rvalid`` must be low at every ``axi_aclk`` edge of an
+  AXI reset and 10 ps after ``rst_axi_n`` falls.

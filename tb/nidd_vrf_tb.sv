@@ -88,6 +88,7 @@ module nidd_vrf_tb;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [31:0] CONTROL_RESET = 32'h0000_0400;
+  localparam logic [31:0] ID_VALUE = 32'h5646_5204;
 
   localparam int TRAFFIC_NONE = 0;
   localparam int TRAFFIC_WORKLOAD = 1;
@@ -103,9 +104,13 @@ module nidd_vrf_tb;
   localparam int RESET_AXI = 2;
   localparam int RESET_BOTH = 3;
   localparam int RESET_MINIMUM = 16;  // clk cycles, 8 of axi_clk
+  localparam int POWER_ON_READ_LENGTH = 20;
 
-  // Workload wave sizes
+  // Workload wave sizes, operations and the dispatches that bound its rate
   localparam int WORKLOAD_SIZE [16] = '{3, 3, 3, 3, 2, 2, 2, 2, 1, 1, 0, 0, 0, 0, 0, 0};
+  localparam int WORKLOAD_OPERATIONS = 12000;
+  localparam int RATE_FIRST_DISPATCH = 1200;
+  localparam int RATE_LAST_DISPATCH = 10800;
 
   // TYPES
   typedef struct {
@@ -136,6 +141,7 @@ module nidd_vrf_tb;
   // RUN SETTINGS
   string test_name = "workload";
   int seed = 1;
+  bit power_on_read = 0;
   real period_ns = 1.0;
   real drive_delay = 0.25;
   vrf_model model;
@@ -184,7 +190,7 @@ module nidd_vrf_tb;
 
   int traffic_mode = TRAFFIC_NONE;
   int traffic_waves [$];
-  int traffic_count = 0;
+  int workload_operations = 0;
   int ready_mode = READY_ALWAYS;
   int ready_percent = 100;
   bit full_lane_masks = 1;
@@ -218,9 +224,10 @@ module nidd_vrf_tb;
   longint stream_intake_gaps = 0;
   longint stall_edges_ready_high = 0;
   longint quiet_edges = 0;
-  longint window_dispatches = 0;
-  bit rate_window = 0;
-  longint rate_edges = 0;
+  bit workload_counting = 0;
+  int workload_dispatches = 0;
+  longint rate_first_edge = 0;
+  longint rate_last_edge = 0;
   int axi_reads = 0;
   int axi_writes = 0;
   int axi_slverr = 0;
@@ -430,8 +437,13 @@ module nidd_vrf_tb;
       expected_errors++;
       error_dispatch_total++;
     end
-    if (rate_window)
-      window_dispatches++;
+    if (workload_counting) begin
+      workload_dispatches++;
+      if (workload_dispatches == RATE_FIRST_DISPATCH)
+        rate_first_edge = edge_count;
+      if (workload_dispatches == RATE_LAST_DISPATCH)
+        rate_last_edge = edge_count;
+    end
 
     message = model.check_dispatch(dsp_wave, dsp_opcode, dsp_lane_mask, dsp_dst_bank, dsp_dst_row, dsp_error,
                                    dsp_operand0, dsp_operand1, dsp_operand2);
@@ -565,8 +577,6 @@ module nidd_vrf_tb;
       if (!intake_fire)
         stream_intake_gaps++;
     end
-    if (rate_window)
-      rate_edges++;
   endtask
 
   task automatic check_progress();
@@ -712,7 +722,8 @@ module nidd_vrf_tb;
     forever begin
       clk_cycle();
       if (traffic_mode != TRAFFIC_NONE && rst_n && traffic_waves.size() > 0)
-        while (intake_queue.size() < 3)
+        while (intake_queue.size() < 3
+               && !(traffic_mode == TRAFFIC_WORKLOAD && workload_operations == WORKLOAD_OPERATIONS))
           intake_queue.push_back(traffic_item());
     end
   end
@@ -802,10 +813,10 @@ module nidd_vrf_tb;
   function automatic intake_item_t traffic_item();
     int wave;
     int registers;
-    traffic_count++;
     case (traffic_mode)
       TRAFFIC_WORKLOAD: begin
-        wave = traffic_waves[traffic_count % traffic_waves.size()];
+        wave = traffic_waves[workload_operations % traffic_waves.size()];
+        workload_operations++;
         registers = registers_of(wave);
         return operation_item(wave, $urandom_range(0, registers - 1), $urandom_range(0, registers - 1),
                               $urandom_range(0, registers - 1), 3'b111, $urandom_range(0, registers - 1),
@@ -1312,16 +1323,54 @@ module nidd_vrf_tb;
   endtask
 
   // The power-on reset lasts the minimum length too, so that every run starts from it.
+  // With +power_on_read it lasts 20 cycles and ID is read from the first axi_aclk edge after it.
   task automatic power_on_reset();
     #(0.3 * period_ns);
     rst_n = 1'b0;
     rst_axi_n = 1'b0;
-    #(real'(RESET_MINIMUM) * period_ns);
+    #(real'(power_on_read ? POWER_ON_READ_LENGTH : RESET_MINIMUM) * period_ns);
     rst_n = 1'b1;
     rst_axi_n = 1'b1;
+    if (power_on_read)
+      read_id_at_release();
     @(posedge clk);
     #(drive_delay);
     clk_cycles(12);
+  endtask
+
+  // ID read at the release
+  task automatic read_id_at_release();
+    longint release_edge;
+    longint taken_edge;
+    int waited = 0;
+    axi_wait_start();
+    release_edge = axi_edge_count;
+    axi_araddr = ADDRESS_ID;
+    axi_arvalid = 1'b1;
+    axi_rready = 1'b1;
+    while (!ar_fire && waited < 64) begin
+      axi_cycle();
+      waited++;
+    end
+    axi_arvalid = 1'b0;
+    if (!ar_fire) begin
+      fail("ID read offered at the release of the power-on reset not accepted in 64 AXI edges");
+      axi_rready = 1'b0;
+      return;
+    end
+    taken_edge = axi_edge_count - release_edge + 1;
+    while (!r_fire && waited < 64) begin
+      axi_cycle();
+      waited++;
+    end
+    axi_rready = 1'b0;
+    if (!r_fire)
+      fail($sformatf("ID read accepted at AXI edge %0d after the power-on reset not answered", taken_edge));
+    else if (sampled_rresp != OKAY || sampled_rdata != ID_VALUE)
+      fail($sformatf("ID read after the power-on reset answered %0d with 0x%08h", sampled_rresp, sampled_rdata));
+    else
+      $display("power-on: ID read accepted at AXI edge %0d after the release and answered 0x%08h", taken_edge,
+               sampled_rdata);
   endtask
 
   // SERVICES
@@ -1401,22 +1450,26 @@ module nidd_vrf_tb;
     use_waves(16'hFFFF);
     full_lane_masks = 1;
     ready_mode = READY_ALWAYS;
+    workload_counting = 1;
     traffic_mode = TRAFFIC_WORKLOAD;
-    clk_cycles(300);
-
-    rate_window = 1;
-    for (int i = 0; i < 8; i++) begin
+    while (workload_operations < WORKLOAD_OPERATIONS) begin
       check_dispatches_in_traffic();
       clk_cycles(1000);
     end
-    rate_window = 0;
-    traffic_mode = TRAFFIC_NONE;
-    rate = real'(window_dispatches) / real'(rate_edges);
     wait_quiet("workload");
+    workload_counting = 0;
     check_registers("workload");
     read_register(ADDRESS_CONFLICT_SCORE, value);
-    $display("workload: %0d dispatches in a window of %0d cycles, latency %0d to %0d cycles, conflict scores 0x%08h",
-             window_dispatches, rate_edges, latency_min, latency_max, value);
+
+    // Rate from the first to the last tenth of the dispatches
+    if (workload_dispatches != WORKLOAD_OPERATIONS) begin
+      fail($sformatf("workload dispatched %0d of %0d operations", workload_dispatches, WORKLOAD_OPERATIONS));
+      return;
+    end
+    rate = real'(RATE_LAST_DISPATCH - RATE_FIRST_DISPATCH) / real'(rate_last_edge - rate_first_edge);
+    $display("workload: %0d operations, dispatches %0d to %0d in %0d cycles, latency %0d to %0d cycles, scores 0x%08h",
+             workload_dispatches, RATE_FIRST_DISPATCH, RATE_LAST_DISPATCH, rate_last_edge - rate_first_edge,
+             latency_min, latency_max, value);
     $display("FIGURE dispatch_rate %.3f", rate);
   endtask
 
@@ -2275,7 +2328,108 @@ module nidd_vrf_tb;
     check_registers("reset with intake");
   endtask
 
+  // AXI reset against a pending response
+  // The reset falls 4 to 11 cycles after the offer, with the response readies high, or 0 to 3
+  // cycles after the response is raised, with its ready held low. Either way the response is
+  // lost: the valids are low for the whole reset and nothing is handed over after it.
+  task automatic reset_with_response();
+    for (int held = 0; held < 2; held++)
+      for (int write = 0; write < 2; write++)
+        for (int delay = held ? 0 : 4; delay <= (held ? 3 : 11); delay++)
+          reset_against_response(write, held, delay);
+    $display("reset with a response pending: %0d resets", resets_applied);
+  endtask
+
+  task automatic reset_against_response(bit write, bit held, int delay);
+    string request;
+    string moment;
+    logic [31:0] previous = expected_control;
+    logic [31:0] written = {previous[31:12], 4'h3, previous[7:0]};
+    logic [31:0] value;
+    logic [1:0] response;
+    bit aborted;
+    int met;
+    int waited = 0;
+    longint assert_edge;
+    bit handed_over = 0;
+
+    request = "DISPATCHES read";
+    if (write)
+      request = "CONTROL write";
+    moment = "its offer";
+    if (held)
+      moment = "its response";
+
+    // Offer
+    wait (!request_pending);
+    axi_wait_start();
+    if (write) begin
+      axi_awaddr = ADDRESS_CONTROL;
+      axi_wdata = 32'h0000_0300;
+      axi_wstrb = 4'b0010;
+      axi_awvalid = 1'b1;
+      axi_wvalid = 1'b1;
+      axi_bready = !held;
+    end else begin
+      axi_araddr = ADDRESS_DISPATCHES;
+      axi_arvalid = 1'b1;
+      axi_rready = !held;
+    end
+    while (held ? !(axi_bvalid || axi_rvalid) && waited < 64 : waited < delay) begin
+      clk_cycle();
+      waited++;
+      if (aw_fire)
+        axi_awvalid = 1'b0;
+      if (w_fire)
+        axi_wvalid = 1'b0;
+      if (ar_fire)
+        axi_arvalid = 1'b0;
+    end
+    if (held) begin
+      if (!(axi_bvalid || axi_rvalid)) begin
+        fail($sformatf("%s with its response ready low not answered in 64 cycles", request));
+        return;
+      end
+      clk_cycles(delay);
+    end
+
+    // Reset, readies as they were
+    rst_axi_n = 1'b0;
+    axi_reset_count++;
+    resets_applied++;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    assert_edge = axi_edge_count;
+    for (int c = 0; c < 20; c++) begin
+      #(period_ns);
+      if (axi_edge_count > assert_edge && (b_fire || r_fire))
+        handed_over = 1;
+    end
+    rst_axi_n = 1'b1;
+    axi_bready = 1'b1;
+    axi_rready = 1'b1;
+    for (int c = 0; c < 24; c++) begin
+      clk_cycle();
+      if (axi_edge_count > assert_edge && (b_fire || r_fire))
+        handed_over = 1;
+    end
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    if (handed_over)
+      fail($sformatf("response to a %s reset %0d cycles after %s handed over", request, delay, moment));
+
+    // CONTROL after the reset
+    axi_read(ADDRESS_CONTROL, value, response, aborted, met);
+    if (aborted || response != OKAY || !(value == previous || (write && value == written)))
+      fail($sformatf("CONTROL after an AXI reset against a %s answered %0d with 0x%08h", request, response, value));
+    expected_control = value;
+    model.set_decay_shift(int'(value[11:8]));
+  endtask
+
   task automatic run_reset(int which, string name);
+    if (which == RESET_AXI)
+      reset_with_response();
     reset_in_traffic(which, RESET_MINIMUM, 0);
     reset_in_traffic(which, RESET_MINIMUM + $urandom_range(1, 12), 0);
     if (which == RESET_BOTH)
@@ -2458,6 +2612,7 @@ module nidd_vrf_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
+    power_on_read = test_name == "power_on" || $test$plusargs("power_on_read");
     drive_delay = 0.25 * period_ns;
     void'($urandom(seed));
     for (int w = 0; w < 16; w++) begin
@@ -2469,8 +2624,10 @@ module nidd_vrf_tb;
     $display("run %s seed %0d period %.3f ns", test_name, seed, period_ns);
 
     power_on_reset();
-    if (!(test_name inside {"workload", "stream", "backpressure", "unbalanced", "relaunch", "errors", "axi", "hazards",
-                            "reset_clk", "reset_axi", "reset_both", "random"}))
+    if (test_name == "power_on")
+      $display("power-on: reset and ID read only");
+    else if (!(test_name inside {"workload", "stream", "backpressure", "unbalanced", "relaunch", "errors", "axi",
+                                 "hazards", "reset_clk", "reset_axi", "reset_both", "random"}))
       fail($sformatf("unknown test %s", test_name));
     else begin
       run_started = 1;

@@ -23,6 +23,11 @@ module vrf_axi_checker (
   output int          failures,
   output int          responses
 );
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int ANSWER_EDGES = 32;     // axi_aclk edges from a request to its response valid
+  localparam real SETTLE_NS = 0.01;     // from the fall of aresetn to the sample of the response valids
 
   // STATE
   int reset_edges = 0;
@@ -32,6 +37,8 @@ module vrf_axi_checker (
   int write_addresses = 0;
   int write_data = 0;
   int read_addresses = 0;
+  int write_wait = 0;
+  int read_wait = 0;
 
   logic        last_awvalid = 0;
   logic        last_awready = 0;
@@ -58,12 +65,13 @@ module vrf_axi_checker (
 
   function automatic void fail(string message);
     failures++;
-    $display("BENCH FAIL: AXI protocol: %s (time %0t)", message, $realtime);
+    $display("BENCH FAIL: AXI protocol: %s (%.3f ns)", message, $realtime);
     $error("AXI protocol: %s", message);
   endfunction
 
   // RESET
-  // Every rule restarts at the fall of the AXI reset, because the master drops its valids there.
+  // Every rule restarts at the fall of the AXI reset, because the master drops its valids there
+  // and the slave loses its responses.
   always @(negedge aresetn) begin
     reset_edges = 0;
     release_edges = 0;
@@ -71,28 +79,38 @@ module vrf_axi_checker (
     write_addresses = 0;
     write_data = 0;
     read_addresses = 0;
+    write_wait = 0;
+    read_wait = 0;
+  end
+
+  // The response valids must fall with the reset itself, also while axi_aclk is stopped, so
+  // they are sampled once just after the fall as well as at every edge of the reset.
+  always @(negedge aresetn) begin
+    #(SETTLE_NS);
+    if (!aresetn && (bvalid || rvalid))
+      fail($sformatf("%s high at the assertion of the AXI reset", bvalid ? "BVALID" : "RVALID"));
   end
 
   // RULES AT EACH EDGE
   always @(posedge aclk) begin
     if (!aresetn) begin
       reset_edges++;
+      if (bvalid || rvalid)
+        fail($sformatf("%s high at AXI edge %0d of an AXI reset", bvalid ? "BVALID" : "RVALID", reset_edges));
       if (enable) begin
         if (awvalid || wvalid || arvalid)
           fail("master valid high in reset");
         if (reset_edges >= 4 && (awready || wready || arready))
           fail($sformatf("ready high at AXI edge %0d of an AXI reset", reset_edges));
-        if (reset_edges >= 5 && (bvalid || rvalid))
-          fail($sformatf("response valid high at AXI edge %0d of an AXI reset", reset_edges));
       end
     end else if (enable) begin
       release_edges++;
     end
 
-    // The AXI reset chain clears the slave at the fourth axi_aclk edge after the fall, counted
-    // through the release. At power-on the divider may stop axi_aclk before that edge, so the
-    // outputs are judged from the fifth edge on, and each rule compares judged edges only.
-    judged = aresetn && enable && reset_edges + release_edges >= 5;
+    // Judged from the first edge that samples the release, since the master may offer a
+    // request there. At power-on axi_aclk may have stopped early in the reset, so no edge
+    // before the release is counted on.
+    judged = aresetn && enable;
     if (judged) begin
 
       // Valid held and payload stable until the handshake
@@ -121,9 +139,14 @@ module vrf_axi_checker (
       if (rvalid && rresp == 2'b10 && rdata != '0)
         fail($sformatf("SLVERR read with data 0x%08h", rdata));
 
-      // Readies rise at the fifth edge that sees the AXI reset released
-      if (release_edges <= 5 && ((awvalid && awready) || (wvalid && wready) || (arvalid && arready)))
-        fail($sformatf("request accepted at AXI edge %0d after an AXI reset", release_edges));
+      // Readies rise at the fifth edge that sees the AXI reset released, so the first
+      // handshake falls on the sixth
+      if (release_edges <= 5) begin
+        if ((awvalid && awready) || (wvalid && wready) || (arvalid && arready))
+          fail($sformatf("request accepted at AXI edge %0d after an AXI reset", release_edges));
+        else if (awready || wready || arready)
+          fail($sformatf("ready high at AXI edge %0d after an AXI reset", release_edges));
+      end
 
       // No request taken while the clk domain is in reset
       if (clk_domain_held && ((awvalid && awready) || (wvalid && wready) || (arvalid && arready)))
@@ -147,6 +170,14 @@ module vrf_axi_checker (
       end
       if (write_addresses > 1 || write_data > 1 || read_addresses > 1)
         fail("more than one outstanding request on a channel");
+
+      // Every accepted request is answered
+      write_wait = write_addresses > 0 && write_data > 0 && !bvalid ? write_wait + 1 : 0;
+      read_wait = read_addresses > 0 && !rvalid ? read_wait + 1 : 0;
+      if (write_wait == ANSWER_EDGES)
+        fail($sformatf("write not answered %0d AXI edges after its request", ANSWER_EDGES));
+      if (read_wait == ANSWER_EDGES)
+        fail($sformatf("read not answered %0d AXI edges after its request", ANSWER_EDGES));
     end
 
     last_judged = judged;
