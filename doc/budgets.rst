@@ -234,8 +234,11 @@ The top's port delays are the specification's.
      - mean clk arrival at the port registers
 
 Every input is driven by a BUFx2_ASAP7_75t_R and every output carries 10 fF. The resets
-``rst_n`` and ``rst_axi_n`` are asynchronous. Each reaches only the presets of its
-synchronizers, and that path is bounded to 1000 ps from the pin with no hold check.
+``rst_n`` and ``rst_axi_n`` are asynchronous. Each reaches the presets of its
+synchronizers, and that path is bounded to 1000 ps from the pin with no hold check. The
+assertion of ``rst_axi_n`` also holds ``axi_bvalid`` and ``axi_rvalid`` low through the AXI
+synchronizer's asserting stage, through one flip-flop's preset and one gate. The timer does not
+propagate through a preset, so that path is not timed.
 
 The AXI master runs on the forwarded clock ``axi_aclk``, a generated clock on its
 output port, so the AXI delays count from that pin and need no arrival figure.
@@ -246,39 +249,12 @@ Clock arrival at the port registers
 The clk port delays count from the mean clk arrival at the registers on port paths,
 not from the clk pin. Before the clock tree is built this is the ideal clock. Once it is
 built, the SDC takes the register nearest the mean at each corner as the reference
-pin. Chip integration must clock the intake source and the SIMD so that their
-registers see clk at this arrival, within the tolerance below.
-
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - planned (ps)
-     - first layout (ps)
-     - rebuilt trial (ps)
-     - tolerance (ps)
-   * - SS
-     - 550
-     - 495.6
-     - 559.7
-     - 25
-   * - TT
-     - 375
-     - 347.8
-     - not measured
-     - 20
-   * - FF
-     - 280
-     - 262.9
-     - 310.3
-     - 15
-
-The planned SS figure was the H-tree's 250 ps and a 300 ps partition tree. The routed
-partitions' trees came out at 357.0 ps (slice) and 366.4 ps (control), and the H-tree at about
-180 ps. The first layout's figures are the sign-off command's mean at the top's registers, and
-the rebuilt trial's come from flat timing of the trial top. The trial's slices see the clock
-55 to 65 ps earlier than control and the top, so these figures will move once the taps are
-balanced on routed wires.
+pin. The arrival at each corner is given in *Nidd-VRF integration notes*, Clock arrival at
+the port registers. Chip integration must clock the intake source and the SIMD at that
+arrival within 25 ps at SS, 20 ps at TT and 15 ps at FF. The top's SDC adds that tolerance to
+every maximum delay of a clk port and sets every minimum delay to the tolerance below zero,
+so the budgets above hold anywhere within it. A flow session that loads both corners takes
+25 ps for its maximum delays and 15 ps for its minimum delays.
 
 Shift mode
 ----------

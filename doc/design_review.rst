@@ -757,3 +757,68 @@ record *Closure rebuild*.
        ``build/LEVEL/eco/second`` either way.
      - A stub of the ORFS call: a worse second pass is kept out, a better one taken, unreadable
        figures fail (run record *Fifth closure pass*).
+
+Faults found in simulation after RTL freeze
+-------------------------------------------
+
+These were found by simulating the top from random power-up states and by reading the bench and
+the constraints against *Nidd-VRF interface* and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - From a power-up state with the AXI reset chain's plain first stage clear, its last stage
+       and core reset set, and the divider's quiet flag set, a power-on reset of both domains
+       stopped ``axi_aclk`` before any edge had filled the chain. After the release the readies
+       rose at ``axi_aclk`` edge 2, a read was taken at edge 3, and the core reset at edge 4
+       dropped it, so the master waited for ever.
+     - high
+     - The divider stops ``axi_clk`` only once every stage of the AXI reset chain is set
+       (``reset_chain`` of ``vrf_reset_sync``), commit 38d8ad8.
+     - ``make test-axi-power-on`` sets that state and reads ID from the first ``axi_aclk`` edge
+       after the release. It fails on the RTL before the fix (request accepted at AXI edge 3)
+       and passes after it. The ``axi`` run offers the same read from the power-on state that
+       each simulator gives.
+   * - A2
+     - ``axi_bvalid`` and ``axi_rvalid`` are registers that the AXI core reset clears four or
+       five ``axi_aclk`` edges after ``rst_axi_n`` falls, so a response in flight rose during the
+       reset (edge 1 to 3, OKAY or SLVERR), and a raised one stayed high into it. AMBA AXI wants
+       both low during a reset.
+     - high
+     - Both outputs are held low from the assertion by the AXI synchronizer's asserting stage,
+       and the divider's quiet test reads the response registers, commit 38d8ad8.
+     - ``reset_axi`` resets 24 times against a pending response (reset 4 to 11 cycles after the
+       offer, and a held response). It fails on the RTL before the fix (RVALID high at AXI edge 4
+       of an AXI reset) and passes after it.
+   * - A3
+     - The AXI checker judged nothing before the fifth ``axi_aclk`` edge counted from a reset's
+       fall through its release, and allowed the response valids high for four edges of an AXI
+       reset. It passed both faults above.
+     - high
+     - The checker judges the release rules from the first edge after a release and the
+       response valids from the assertion, commit 8e18511.
+     - Both tests above fail through the checker on the RTL before the fixes.
+   * - A4
+     - The bench's workload was one seed of a mix that sat on the 0.85 target, and the README
+       gave 0.851 as met. On the mix named before the collector count was chosen, half the
+       seeds fall below 0.85.
+     - high
+     - *Nidd-VRF specification*, Verification, fixes the workload, its length and its window,
+       and sets the target on every seed. ``make workload-rate`` runs seeds 1 to 16.
+     - ``make workload-rate`` on commit 8e18511: minimum 0.8444 (seed 2), eight of 16 seeds below
+       0.85. Not met, listed in ``signoff/pending``.
+   * - A5
+     - The top's ``clk`` port constraints counted from the mean arrival with minimum delays of
+       0, so sign-off assumed outside registers clocked exactly at the mean, while the documents
+       give integration a tolerance of 25, 20 and 15 ps at SS, TT and FF.
+     - high
+     - The top's SDC adds the tolerance of the corner to every maximum delay of a ``clk`` port
+       and sets every minimum delay to its negative, commit 38d8ad8.
+     - The top's sign-off ``slack`` check in the run record *Twelfth closure pass*.

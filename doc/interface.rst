@@ -244,7 +244,8 @@ Launch
 
 A launch of wave w with 2^k segments is refused if the wave is already active or if fewer than
 2^k segments are free. A refused launch changes nothing but REFUSED_LAUNCHES, which counts it, and
-the last refused wave in STATUS, which becomes w. It does not hold the intake.
+the last refused wave in STATUS, which becomes w. A refused launch takes two intake cycles and
+never waits for free segments.
 
 Otherwise the segments are placed one per cycle and the intake is held meanwhile. Each segment goes
 to a bank with a free segment, chosen by these rules in turn:
@@ -331,11 +332,14 @@ edge 6 (in cycle 7) when all of these hold:
 
 - its used sources lie in different banks or share a row,
 - no other collector has a read pending in those banks,
-- no older operation of its wave is still in a collector,
+- no older operation of its wave is still in a collector at the edge where it could be selected
+  (edge 4),
+- no older operation waits for selection at the same edge,
 - a collector and a dispatch queue entry are free.
 
 We call such an operation conflict-free. Every conflict-free operation shows ``dsp_valid`` within
-9 cycles of its intake handshake. A stream of conflict-free operations with ``in_valid`` and
+9 cycles of its intake handshake when no launch or end is ahead of it in the intake. Behind one,
+it waits until that item is complete. A stream of conflict-free operations with ``in_valid`` and
 ``dsp_ready`` held high dispatches one operation per cycle. An operation with no source to read (every source unused, out
 of its allocation or of an inactive wave) can show ``dsp_valid`` one edge earlier.
 
@@ -360,7 +364,7 @@ Where requests meet
    * - Case
      - Outcome
    * - Read and write of one row at the same edge
-     - The read returns the old value.
+     - The read returns either the old or the new value of the whole row.
    * - Write-back taken at edge W, operation taken at intake edge I
      - If I >= W - 2 the operation reads the new value, because its earliest read is at edge
        I + 4 >= W + 2. An operation taken earlier reads either the old or the new value of the
@@ -483,15 +487,16 @@ The AXI4-Lite slave reaches the registers below. Address bits 1:0 are ignored.
 
 Bits not named read 0. The counters are 32 bits wide and wrap. DISPATCHES counts an operation when
 it is selected for dispatch, before it shows ``dsp_valid``, so it may include operations still in
-the dispatch queue.
+the dispatch queue. Counters count no event before edge 6 after the release of a ``clk``-domain
+reset.
 
 Writing 1 to STAT_CLEAR sets every counter and every conflict score to zero and restarts the
 halving period. STATUS and OCCUPANCY are state, not counters, and keep their values. STAT_CLEAR
 reads 0. ``axi_wstrb`` bit 0 enables the write of STAT_CLEAR and bit 1 the write of DECAY_SHIFT.
 
 The conflict score of a bank is 8 bits wide. It increases by one, saturating at 255, in each cycle
-in which the bank had more than one pending read, and is halved every 2^(DECAY_SHIFT + 4) cycles,
-counted from the reset or the last STAT_CLEAR.
+in which the bank had more than one pending read. A new DECAY_SHIFT takes effect at once, and the
+halvings fall every 2^(DECAY_SHIFT + 4) cycles counted from the reset or the last STAT_CLEAR.
 
 AXI4-Lite
 ~~~~~~~~~
@@ -511,10 +516,11 @@ Clocks and port timing
 either domain alone. The AXI master runs on ``axi_aclk``.
 
 The port delays below count from the mean arrival of ``clk`` at the block's port registers, not
-from the ``clk`` pin. Chip integration must clock the intake's source and the SIMD at that
-arrival. The planned arrival is 550 ps at the slow corner with a tolerance of 25 ps. The arrival at
-the fast corner is set from the first clock tree. The AXI port delays count from ``axi_aclk`` at
-its pin. An input delay is the time after the reference edge at which the outside logic drives
+from the ``clk`` pin. That arrival is given for each corner in *Nidd-VRF integration notes*, Clock
+arrival at the port registers. Chip integration must clock the intake's source and the SIMD at
+that arrival, within 25 ps at SS, 20 ps at TT and 15 ps at FF. The block's constraints carry this
+tolerance, so every maximum delay below is met with the tolerance added and every minimum delay
+with the tolerance below zero. The AXI port delays count from ``axi_aclk`` at its pin. An input delay is the time after the reference edge at which the outside logic drives
 the input. An output delay is the time before the next reference edge that the outside logic
 needs.
 
@@ -561,14 +567,16 @@ running, alone or together with the other.
        file contents are kept but belong to no wave. The AXI ready outputs are low while it lasts,
        and ``axi_aclk`` runs on.
    * - ``rst_axi_n`` alone
-     - Clears the AXI slave. ``axi_bvalid`` and ``axi_rvalid`` fall and their responses are lost.
+     - Clears the AXI slave. ``axi_bvalid`` and ``axi_rvalid`` fall at the assertion and stay low
+       until the release, and their responses are lost.
        Every AXI ready output is low while it lasts. The ``clk`` domain, the registers and
        ``axi_aclk`` run on.
    * - both
      - Both of the above. ``axi_aclk`` stops low within 12 ``clk`` cycles after the later of the
        two assertions and starts again within 8 ``clk`` cycles after the earlier release. It
-       stops only once the AXI slave is seen in reset with every valid and ready low, so a
-       power-on reset of both clears the slave from any initial state.
+       stops only once every stage of the AXI reset chain is set and the AXI slave is seen with
+       every valid and ready low, so a power-on reset of both clears the slave from any initial
+       state.
 
 Edges of a ``clk``-domain reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -590,12 +598,13 @@ edge that samples ``rst_n`` high.
    * - 4 after assertion
      - Every ``clk``-domain register is cleared and ``dsp_valid`` falls.
    * - 2 after assertion, counted in ``axi_aclk`` edges
-     - The AXI ready outputs fall, if they have not already.
+     - The AXI ready outputs fall, if they have not already. Until then a ready may still rise at
+       the edge that an earlier release gives it.
    * - 5 after release
      - ``in_ready`` and ``wb_ready`` rise. The first handshake can complete at edge 6.
    * - first ``axi_aclk`` edge at or after edge 5 after release
-     - The AXI ready outputs rise, unless the AXI domain is in reset or a response is still
-       waiting for its handshake.
+     - Each AXI ready output rises unless the AXI domain is in reset or its own channel holds an
+       accepted address, accepted data or a response waiting for its handshake.
 
 An AXI reset follows the same count in ``axi_aclk`` edges: the AXI ready outputs fall at the third
 ``axi_aclk`` edge after ``rst_axi_n`` falls and rise at the fifth after it is sampled high, if the

@@ -77,8 +77,8 @@ with a free segment, that holds the fewest segments of this wave so far, then to
 lowest occupancy, then the lowest conflict score, then the lowest bank number. The lowest free
 index of that bank is taken. This spreads the segments of a wave over the banks even when the
 occupancy is uneven. A launch that does not fit, or that names an active wave, is refused and
-counted, and the wave stays as it was. It never stalls the intake, because the end that would free
-space may be queued behind it.
+counted, and the wave stays as it was. A refused launch takes two intake cycles and never waits
+for free segments, because the end that would free space may be queued behind it.
 
 The conflict score of a bank counts the cycles in which the bank had more than one pending read
 request. It saturates at 255 and is halved every 2^(DECAY_SHIFT+4) cycles.
@@ -230,11 +230,10 @@ on ``axi_aclk`` at the west edge, a generated clock on that port, and the AXI ma
 The AXI port delays count from ``axi_aclk`` at its pin. The two clocks are synchronous, so paths
 between the AXI slave and the register block are timed and need no synchronizer.
 
-The port delays of ``clk`` ports count from the mean clock arrival at the port registers. Chip
-integration must clock the intake's source and the SIMD at that arrival, with a tolerance of
-25 ps. The arrivals measured on the rebuilt layout (flat timing of the top's trial build) are
-559.7 ps at the slow corner and 310.3 ps at the fast corner at the top's registers, and replace
-the planned 550 ps and 280 ps. The typical corner has not been measured yet.
+The port delays of ``clk`` ports count from the mean clock arrival at the port registers, given
+for each corner in *Nidd-VRF integration notes*, Clock arrival at the port registers. Chip
+integration must clock the intake's source and the SIMD at that arrival, within 25 ps at SS,
+20 ps at TT and 15 ps at FF, and the top's constraints carry that tolerance on every ``clk`` port.
 
 Clock tree
 ~~~~~~~~~~
@@ -273,9 +272,9 @@ trees 6.5 and 5.4 ps longer than the tree step's estimates of them, so the targe
 SS and 180 ps at FF. The two corners' latencies stand 1.71 to 1 in the slices' trees, so the
 delay buffers at the top's roots mix two kinds: a slow-threshold BUFx4f (1.97 to 1) and a
 super-low-threshold BUFx12 (1.52 to 1), which bring each tree within a few ps of the target at
-both corners. The H-tree takes about 180 ps at the slow corner, so the registers' mean arrival is
-about 495 ps at SS, under the insertion limit of 600 ps (700 ps on ``axi_clk``), and the skew is
-to stay under 100 ps flat.
+both corners. The H-tree takes about 180 ps at the slow corner, which keeps the registers' mean
+arrival under the insertion limit of 600 ps (700 ps on ``axi_clk``), and the skew is to stay under
+100 ps flat.
 
 Inside the slice, the dispatch queue's read pointer has a clock buffer of its own, so that it is
 clocked about 30 ps before the registers beside it: it selects the queue head on the path to the
@@ -288,6 +287,9 @@ where it was.
 The macros need 50 ps of hold on their write pins (55 ps with the derate of the typical-only view,
 plus 10 ps of uncertainty). Each macro's ``wclk`` is therefore taken early, by at least 50 ps at
 the fast corner and about 90 ps at the slow corner, which the short local write path affords.
+A row that is read while it is written must then read as either its old or its new value as a
+whole, never a mix. The macro must guarantee this, because its views carry no check between
+``rclk`` and ``wclk``.
 ``rclk`` stays on the register tree, because the read address comes from control, 250 um away,
 and the grant path needs every picosecond. Each ``rclk`` is aimed at the slice's register mean
 clock arrival and, once the tree is repaired and legalized, delayed by buffers until it is no
@@ -588,13 +590,17 @@ Verification
 The top-level bench is written from this specification and *Nidd-VRF interface*, and is checked
 against a SystemVerilog transaction model. The partitions are tested where they stand.
 
-The sustained workload, fixed before the collector count was chosen, is as follows.
+The sustained workload is the mix named before the collector count was chosen (run record
+*Collector count and dispatch rate*). It is fixed as follows.
 
-- All 16 waves are live, at least two of each size (1, 2, 4 and 8 segments), filling at least 56
-  of the 64 segments.
-- Sources and destinations are drawn uniformly from each wave's registers, and operations are
-  interleaved over the waves.
-- ``dsp_ready`` is high, and write-backs return 8 to 20 cycles after their dispatch.
+- The 16 waves are launched in wave order: waves 0 to 3 with 8 segments, 4 to 7 with 4, 8 and 9
+  with 2, and 10 to 15 with 1, which fills 58 of the 64 segments.
+- Operation i goes to wave i mod 16. Every operation uses all three sources. Sources and
+  destination are drawn uniformly from the wave's registers, and lane masks are full.
+- ``dsp_ready`` is high, and each write-back returns 8 to 20 cycles after its dispatch, drawn
+  uniformly.
+- A run is 12,000 operations. The rate is the number of dispatches from the 1,200th to the
+  10,800th dispatch, divided by the ``clk`` cycles between those two dispatches.
 
-The bench prints ``FIGURE dispatch_rate``, the operations dispatched per cycle over the steady part
-of the run. The target is 0.85 at four collectors.
+The bench prints ``FIGURE dispatch_rate``. The target is 0.85 on every seed, and only
+``COLLECTORS`` = 4, the count that is built, is rated.

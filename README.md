@@ -53,7 +53,7 @@ that gave it and the commit it was run on. Sign-off figures come from
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Dispatch rate on the bench workload | at least 0.85 | 0.851 (RTL, `+test=workload +seed=1`) | bench in `signoff run --only bench` | 7208048 |
+| Dispatch rate on the sustained workload | at least 0.85 on every seed | **not met**: 0.8444 to 0.8552 on seeds 1 to 16, eight below 0.85 (lowest seed 2); seed 1, the bench's run, 0.8507 | `make workload-rate` (RTL) | 8e18511 |
 | Conflict-free stream | 1 per cycle, at most 9 cycles | 1 per cycle, 6 to 7 cycles | bench `+test=stream` | 048dee1 |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | sign-off `coverage` | slice 9344b6f, control c2a9307 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | top 29 and 20; slice and control pass the sign-off `mutants` check | sign-off `mutants` | 7208048 |
@@ -88,6 +88,8 @@ Verilog and KLayout.
 | `make final-LEVEL`, `make eco-LEVEL`, `make abstract-LEVEL` | one level through routing, fill and GDS; the ECO stage on its routed database (with a second pass on its own extraction when the first leaves a miss, each pass judged in func and shift at SS and FF with one corner loaded); a partition's LEF and Liberty views from the repaired database |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC by mode and corner of every level, flat timing and a manifest in `build/handoff`, from the ECO stage's databases |
 | `make clock-report-LEVEL-CORNER`, `make layout-report-LEVEL`, `make flat-timing`, `make ir-split` | the project's own reports on the routed levels |
+| `make test-axi-power-on` | the bench from a set power-up state of the reset synchronizers, with a read of ID from the first `axi_aclk` edge after the power-on reset (part of `make ci`) |
+| `make workload-rate` | the sustained workload on seeds 1 to 16, each held to 0.85 (outside `make ci`) |
 | `signoff run signoff/LEVEL.toml --out DIR` | the sign-off command on one level |
 
 `build/` holds every result and is never committed. Stages are skipped when the hash of their
@@ -100,10 +102,10 @@ inputs is unchanged, so a new checkout rebuilds only what its files change.
 | `rtl/` | SystemVerilog of every level, one module per file |
 | `views/` | behavioural model of the register-file macro |
 | `model/` | transaction model and cycle rate model |
-| `tb/` | self-checking top-level bench |
+| `tb/` | self-checking top-level bench and the workload-rate script |
 | `flow/` | constraints by mode, synthesis, floorplan, grid, scan and placement scripts |
 | `signoff/` | sign-off configuration of each level and the locked limits |
-| `scripts/`, `tests/` | the project's own checks and their failing cases |
+| `scripts/`, `tests/` | the project's own checks and their failing cases, and the power-on test's top |
 | `doc/` | specification, interface, timing budgets, design review, integration notes, test plan |
 | `runs/` | run table, run records and layout pictures |
 
