@@ -14,7 +14,7 @@ set edge_margin 1.728
 set slice_gap 2.592
 set south_strip 4.32
 set channel 4.32
-set north_strip 2.16
+set north_strip 3.78
 set west_flank_min 8.64
 set east_flank_min 4.32
 

@@ -37,17 +37,3 @@ foreach left [lrange $slices 0 end-1] right [lrange $slices 1 end] {
   lassign $region x0 y0 x1 y1
   puts [format "Slice gap x %.2f to %.2f um, y %.2f to %.2f um: no M3 or M5 capacity" $x0 $x1 $y0 $y1]
 }
-
-# INCREMENTAL ROUTES
-# The flow's global route allows congestion and leaves small overflow to detailed routing, but
-# its later incremental routes (after power recovery) stop with GRT-0116 on the same overflow.
-# They get the same allowance.
-if {[info commands ::flow_global_route] eq ""} {
-  rename ::global_route ::flow_global_route
-  proc ::global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion
-    }
-    ::flow_global_route {*}$args
-  }
-}
