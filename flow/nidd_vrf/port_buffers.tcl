@@ -428,6 +428,72 @@ if { [llength $kept] } {
 }
 puts "Broadcasts to the slices: [llength $broadcasts], gates moved beside their south ports: $moved_gates, placer buffers removed: $removed, repeaters: $broadcast_repeaters"
 
+# DETOURED CHAINS TO SOUTH OUTPUTS
+# The timing-driven global placer keeps the buffers of its virtual repairs from an early
+# iteration (overflow 0.63, 227 buffers on the twelfth closure pass's top), and the crowded
+# centre of the channel then pushed some of them towards its ends. In that top, 34 dispatch
+# outputs ran through such buffers: dsp_opcode[14] left its multiplexer at x 177 um, passed
+# buffers at 193, 258 and 315 um and came back to its channel repeater at 169 um, and missed
+# setup by 113.5 ps at SS. So the chain from a south output's port buffer back to its first gate
+# above the slices, through the placer's buffers that each drive the next alone, loses those
+# buffers when one of them stands more than detour_margin outside the span in x of the gate and
+# the port buffer. The channel repeaters below and repair_design then buffer the net again along
+# the straight path.
+proc box_x_centre { box } {
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set detour_margin 20.0
+set detoured 0
+set detour_buffers {}
+foreach bterm [$block getBTerms] {
+  set inst [port_buffer $bterm]
+  if { $inst eq {} || [$bterm getIoType] ne "OUTPUT" || [[$bterm getBBox] yCenter] > $slice_bottom } {
+    continue
+  }
+  set chain {}
+  set gate {}
+  set net [[$inst findITerm A] getNet]
+  while { $net ne "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || [llength [$net getITerms]] != 2 } {
+      break
+    }
+    set source [$driver getInst]
+    if { [is_buffer $source] && [string match place* [$source getName]] } {
+      lappend chain $source
+      set net [[$source findITerm A] getNet]
+      continue
+    }
+    if { ![[$source getMaster] isBlock] && [[$source getBBox] yMin] >= $slice_top } {
+      set gate $source
+    }
+    break
+  }
+  if { $gate eq {} || [llength $chain] == 0 } {
+    continue
+  }
+  set gate_x [box_x_centre [$gate getBBox]]
+  set port_x [box_x_centre [$inst getBBox]]
+  set low [expr {min($gate_x, $port_x) - $detour_margin * $dbu}]
+  set high [expr {max($gate_x, $port_x) + $detour_margin * $dbu}]
+  set far {}
+  foreach buffer $chain {
+    set x [box_x_centre [$buffer getBBox]]
+    if { $x < $low || $x > $high } {
+      lappend far [format "%s at %.1f um" [$buffer getName] [expr {$x / double($dbu)}]]
+    }
+  }
+  if { [llength $far] == 0 } {
+    continue
+  }
+  puts [format "Detoured chain of %s: gate %s at %.1f um, port buffer at %.1f um, %s" [$bterm getName] \
+    [$gate getName] [expr {$gate_x / double($dbu)}] [expr {$port_x / double($dbu)}] [join $far ", "]]
+  lappend detour_buffers {*}$chain
+  incr detoured
+}
+set detour_removed [remove_placer_buffers $detour_buffers "the detoured south output chains"]
+puts "Detoured south output chains: $detoured, placer buffers removed: $detour_removed"
+
 # CHANNEL REPEATERS
 # A south port whose logic lies above the slices gets a repeater in the channel, straight above
 # its port buffer. The jump over the slice is then one straight stage, and repair_design buffers
