@@ -694,8 +694,9 @@ record *Closure rebuild*.
      - Sign-off and flat timing, run record *Eleventh closure pass*; the slew buffers' trial
        there: after the first pass setup -3.8 ps at SS, hold -2.7 ps at FF and no slew
        violation, against -128.5 ps, -14.4 ps and 86; the sign-off command's ``electrical``
-       and ``clocks`` pass on it and ``slack`` reads -3.8 ps at SS and -2.7 ps at FF. Not yet in
-       a ``make signoff``.
+       and ``clocks`` pass on it and ``slack`` reads -3.8 ps at SS and -2.7 ps at FF. In the
+       twelfth pass's ``make signoff`` the step put in 32 buffers and the top's sign-off found
+       no pin over the slew limit (run record *Twelfth closure pass*).
    * - L52
      - The clock-tree and route stages hash a settings file that named the checkout's absolute
        path, so a clone in another folder built every level again from its clock tree, although
@@ -716,8 +717,13 @@ record *Closure rebuild*.
        top's ``reset_core`` into control, three hold buffers of the top's ECO (107 ps) take flat
        setup to -48.7 ps at SS.
      - high
-     - None yet.
-     - Clock reports and flat timing, run record *Eleventh closure pass*.
+     - No change aimed at it. In the twelfth pass's top no register of ``u_registers`` stands
+       there any more: the ECO moved the one late register that it found
+       (``u_registers.access_error``, 65.7 ps after the mean) to a leaf 3.5 um away.
+     - Clock reports and flat timing, run record *Eleventh closure pass*. In the twelfth pass
+       the top's clock reports pass at SS, TT and FF (``clk`` 523.4 to 548.9 ps at SS, skew
+       25.5 ps), flat skew is 69.8 ps at SS, and the reset into control passes flat setup
+       (run record *Twelfth closure pass*).
    * - L54
      - The partitions' timing views give each input a scalar setup and hold constraint and no
        slew limit. At the top, control's ``reset`` pin, on one BUFx24 net that also reaches
@@ -726,8 +732,30 @@ record *Closure rebuild*.
        the sign-off command's ``electrical`` check judges those pins, and the view reads the
        reset path at +85.1 ps where flat timing reads -48.7 ps.
      - high
-     - None yet.
-     - Flat timing and the top's ECO sessions, run record *Eleventh closure pass*.
+     - Every input of each partition's view carries ``max_transition : 320``, the cells' own
+       limit, at every corner, so that the top's repairs and sign-off judge the slew at
+       partition pins (``flow/nidd_vrf/abstract.mk``, commit 38d8ad8).
+     - Flat timing and the top's ECO sessions, run record *Eleventh closure pass*. In the
+       twelfth pass control's view has the limit on 108 input pins and buses, the top's
+       sign-off finds no pin over the slew limit, and flat timing passes the paths from the
+       top into control (setup +135.5 ps at SS; run record *Twelfth closure pass*).
+   * - L55
+     - The timing-driven global placer keeps the buffers of an early virtual repair, and the
+       crowded centre of the channel pushed some of them towards its ends. In the twelfth
+       pass's top, 24 south outputs ran through such buffers: ``dsp_opcode[14]`` went from its
+       multiplexer at x 177 um through buffers at 193, 258 and 315 um back to its channel
+       repeater at 169 um, 435 um from cell to cell for 158 um, and the top's sign-off missed
+       setup by 113.5 ps at SS on 10 dispatch outputs. The station's read pointer is also
+       clocked 47 ps after the port registers' mean, on a leaf that no nearer one replaces.
+     - high
+     - At placement, a placer buffer on a south output's chain that stands more than 20 um
+       outside the span in x of the chain's gate and port buffer takes the chain's placer
+       buffers with it, and ``repair_design`` buffers the net again along the straight path
+       (``flow/nidd_vrf/port_buffers.tcl``, DETOURED CHAINS TO SOUTH OUTPUTS, commit ab270b1).
+       The late read pointer is not addressed.
+     - On the twelfth pass's global placement, 24 chains lost 24 buffers, and after
+       legalization the outputs whose chain runs more than 40 um beyond the direct distance
+       fell from 34 to 10 (run record *Twelfth closure pass*). Not yet in a ``make signoff``.
    * - L37
      - The slice's second ECO pass stopped twice with a segmentation fault in OpenROAD at its
        first cell swap: ``repair_timing`` takes detailed-routing parasitics when every net is
@@ -821,4 +849,6 @@ the constraints against *Nidd-VRF interface* and the requirements.
      - high
      - The top's SDC adds the tolerance of the corner to every maximum delay of a ``clk`` port
        and sets every minimum delay to its negative, commit 38d8ad8.
-     - The top's sign-off ``slack`` check in the run record *Twelfth closure pass*.
+     - The top's sign-off ``slack`` check in the run record *Twelfth closure pass*, which with
+       the tolerance misses setup by 113.5 ps at SS on dispatch outputs (L55) and shift hold by
+       1.0 ps at FF on ``scan_in[4]``.

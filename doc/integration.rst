@@ -185,64 +185,36 @@ is the same number of buffers and the same length of wire from the pin, and the 
 taps are built to one latency, so the registers of every level see one arrival. The H-tree
 script (``flow/nidd_vrf/clock_tree.tcl``) is part of the hand-off.
 
+Clock arrival at the port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 The ``clk`` port delays count from the mean clock arrival at the block's port registers, not
 from the ``clk`` pin. The SIMD and the source of the intake must be clocked so that their own
-registers see ``clk`` at that arrival, within the tolerance below. The port delays themselves
-are those of *Nidd-VRF interface*, Clocks and port timing. The SDC of each corner names the
-register nearest the mean as the reference pin of every ``clk`` port delay.
+registers see ``clk`` at that arrival, within the tolerance below. The top's constraints carry
+the tolerance on every ``clk`` port, so the port delays of *Nidd-VRF interface*, Clocks and
+port timing, hold anywhere within it. The SDC of each corner names the register nearest the
+mean as the reference pin of every ``clk`` port delay.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Planned arrival (ps)
+     - Arrival from the ``clk`` pin (ps)
      - Tolerance (ps)
-     - First layout (ps)
-     - Fifth closure pass (ps)
-     - Sixth closure pass (ps)
-     - Seventh closure pass (ps)
-     - Eleventh closure pass (ps)
    * - SS
-     - 550
+     - 499.3
      - 25
-     - 495.6
-     - 505.8
-     - 531.4
-     - 505.5
-     - 492.2
    * - TT
-     - 375
+     - 370.9
      - 20
-     - 347.8
-     - 367.3
-     - 381.6
-     - 371.2
-     - 362.9
    * - FF
-     - 280
+     - 297.5
      - 15
-     - 262.9
-     - 286.6
-     - 294.3
-     - 294.7
-     - 289.2
 
-The measured figures are the sign-off command's mean clock arrival at the top's 332 ``clk`` port
-registers, from the ``clk`` pin: in the top's sign-off of the fifth closure pass (run record
-*Fifth closure pass*, commit 00ffcf2), and in the sign-off command's clock, electrical and
-slack checks on the sixth pass's top after the first pass of its ECO (run record *Sixth closure
-pass*, commit e4ac682), and in the top's sign-off in ``make signoff`` of the seventh closure pass
-(run record *Seventh closure pass*, commit 8583d83), where every timing check passes and the port
-registers lie within 10.3 ps of the mean at SS (limit 50 ps). The first-layout figures are its
-mean over the top's registers. In the fifth pass five of the dispatch station's port registers
-were clocked about 100 ps after the mean at SS; the sixth pass places the station in the
-channel's centre. The seventh pass builds the top's own trees to the partitions' latency, which
-brought the SS arrival down by 26 ps. The eleventh pass's figures come from the top's sign-off
-in its clean ``make signoff`` (run record *Eleventh closure pass*, commit 8d92488), whose
-``clocks`` check passed (port skew 45.6 ps at SS) while ``slack`` and ``electrical`` failed.
-The chip's clock tree must be balanced to the arrival of the signed-off layout; until release
-1.0 the seventh pass's figures, from a top that passed every timing check of the sign-off
-command, are the best estimate (``signoff/pending``, README).
+The arrivals are the sign-off command's mean ``clk`` arrival at the top's port registers in
+the top's sign-off of the twelfth closure pass (run record *Twelfth closure pass*, commit
+5e9e975). That layout is not signed off, so the chip's tree must be balanced again to the
+layout that signs off, and these figures change with it.
 
 AXI clock
 ---------
@@ -289,7 +261,8 @@ none.
        ``axi_aclk`` runs on
    * - ``rst_axi_n`` alone
      - 8 ``axi_aclk`` cycles
-     - raised AXI responses are lost, the ``clk`` domain and ``axi_aclk`` run on
+     - ``axi_bvalid`` and ``axi_rvalid`` are low from the assertion and raised responses are
+       lost, the ``clk`` domain and ``axi_aclk`` run on
    * - both, together or overlapping
      - 16 ``clk`` cycles each
      - ``axi_aclk`` stops low within 12 ``clk`` cycles after the later assertion and starts

@@ -819,3 +819,53 @@ sign-off command's figures with the built trees and extracted parasitics, and th
      - 
      - 
      - *Eleventh closure pass*
+   * - twelfth pass, ``make signoff`` on 9da594f, top to global route (first attempt)
+     - ``nidd_vrf``
+     - global route stopped with overflow 55 (M6 45, M7 7)
+     - 
+     - 
+     - 
+     - 55
+     - 
+     - 
+     - *Twelfth closure pass*
+   * - twelfth pass, ``make signoff`` on 5e9e975 (north strip 3.78 um), control
+     - ``vrf_ctrl``
+     - GDS; SIGNOFF PASS, 26 checks passed
+     - +4.2
+     - 0
+     - +4.6
+     - 
+     - 0
+     - 1,885
+     - *Twelfth closure pass*
+   * - twelfth pass, the same run, slice
+     - ``vrf_slice``
+     - GDS; SIGNOFF PASS, 27 checks passed
+     - +1.4
+     - 0
+     - +3.2
+     - 
+     - 0
+     - 3,234
+     - *Twelfth closure pass*
+   * - twelfth pass, the same run, top after its ECO's first pass
+     - ``nidd_vrf``
+     - GDS; SIGNOFF FAIL on ``slack`` (setup at SS and TT, shift hold at FF) and ``electrical`` (a stale pending row only), 27 checks passed; clock reports pass
+     - -113.5
+     - -604.3
+     - -1.0
+     - 0
+     - 0
+     - 687
+     - *Twelfth closure pass*
+   * - twelfth pass, the same run, ``make flat-timing``
+     - flat
+     - fail: setup at SS, hold at FF; flat skew 69.8 ps at SS
+     - -122.9
+     - -715.3
+     - -13.6
+     - 
+     - 
+     - 
+     - *Twelfth closure pass*

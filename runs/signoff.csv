@@ -1,18 +1,18 @@
 name,figure,value
 nidd_vrf,bench_dispatch_rate,0.851
-nidd_vrf,cell_area_um2,649.102
-nidd_vrf,core_area_um2,52274.3
-nidd_vrf,die_area_um2,52904.2
+nidd_vrf,cell_area_um2,686.514
+nidd_vrf,core_area_um2,52793.6
+nidd_vrf,die_area_um2,53426.3
 nidd_vrf,excepted_endpoints,150
 nidd_vrf,exceptions,9
-nidd_vrf,hold_slack_ns,0.004025
+nidd_vrf,hold_slack_ns,-0.001014
 nidd_vrf,max_delays_ns,1
 nidd_vrf,period_ns,1
-nidd_vrf,power_mw,290.293
-nidd_vrf,setup_slack_ns,-0.011622
-nidd_vrf,synth_cells,2401
+nidd_vrf,power_mw,291.571
+nidd_vrf,setup_slack_ns,-0.113469
+nidd_vrf,synth_cells,2404
 nidd_vrf,timed_endpoints,7206
-nidd_vrf,wire_length_um,134003
+nidd_vrf,wire_length_um,114145
 vrf_ctrl,bench_dispatch_rate,0.851
 vrf_ctrl,cell_area_um2,1885.06
 vrf_ctrl,core_area_um2,2713.63
@@ -21,7 +21,7 @@ vrf_ctrl,excepted_endpoints,0
 vrf_ctrl,exceptions,4
 vrf_ctrl,hold_slack_ns,0.004587
 vrf_ctrl,period_ns,1
-vrf_ctrl,power_mw,5.91736
+vrf_ctrl,power_mw,5.94718
 vrf_ctrl,setup_slack_ns,0.004212
 vrf_ctrl,synth_cells,14315
 vrf_ctrl,timed_endpoints,8698
@@ -34,7 +34,7 @@ vrf_slice,excepted_endpoints,0
 vrf_slice,exceptions,4
 vrf_slice,hold_slack_ns,0.00321
 vrf_slice,period_ns,1
-vrf_slice,power_mw,69.8281
+vrf_slice,power_mw,70.0692
 vrf_slice,setup_slack_ns,0.001408
 vrf_slice,synth_cells,20968
 vrf_slice,timed_endpoints,16168

@@ -8,26 +8,24 @@ configuration and conflict statistics sit behind AXI4-Lite. The block is built i
 1.0 GHz as four hardened lane slices (`vrf_slice`), a control partition (`vrf_ctrl`) and top
 logic (`nidd_vrf`), with 32 macros.
 
-![Routed top level of the eleventh closure pass](runs/pictures/nidd_vrf_eleventh_routed.png)
+![Routed top level of the twelfth closure pass](runs/pictures/nidd_vrf_twelfth_routed.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The eleventh closure pass
-(run record *Eleventh closure pass*) is one `make signoff` from a clean clone of commit 8d92488
-on an empty `build/`, 3 hours 13 minutes from synthesis to the last report. In it both
-partitions give **SIGNOFF PASS**, and again with `signoff run --release`: the slice
-(`vrf_slice`) with setup +1.4 ps at SS and hold +3.2 ps at FF, control (`vrf_ctrl`) with
-+4.2 ps and +4.6 ps, the tenth pass's figures repeated from synthesis on. The top (`nidd_vrf`)
-gives **SIGNOFF FAIL** on two checks, `slack` (setup -11.6 ps at SS on two `dsp_opcode`
-outputs) and `electrical` (27 pins over the slew limit at SS), and passes the other 26, `drc`,
-`lvs`, `ir` and `clocks` among them; its clock reports fail at SS and TT (insertion 636.5 ps and
-skew 119.2 ps from one late register), and flat timing fails (setup -48.7 ps at SS on the reset
-into control, hold -5.7 ps at FF, flat skew 130.1 ps at SS). The cause found is in the top's
-routes: nets of the channel and of the north strip were routed over the partitions at several
-times their length, which the ECO's repairs, judging on placement estimates, do not see
-(design review L51, L53 and L54). A step of the top's ECO committed since (commit f94dd98) puts a
-buffer beside the driver of each net whose extracted slew is over 288 ps; on this run's routed
-top it cleared every slew violation and left setup -3.8 ps at SS and hold -2.7 ps at FF in the
-sign-off command, and `make signoff` has not run with it yet. The tenth pass's run (run record *Tenth closure
-pass*) had ended in the top's ECO when its machine was shut down.
+The design is **not signed off**, and release 1.0 has not been made. The twelfth closure pass
+(run record *Twelfth closure pass*) is `make signoff` on commit 5e9e975, from an empty `build/`
+on a new machine, with the AXI reset fixes (design review A1, A2), the clock-arrival tolerance
+in the top's port constraints (A5) and the slew limit on the partitions' view inputs (L54). In it
+both partitions give **SIGNOFF PASS**: the slice (`vrf_slice`) with setup +1.4 ps at SS and hold
++3.2 ps at FF, control (`vrf_ctrl`) with +4.2 ps and +4.6 ps. The top (`nidd_vrf`) gives
+**SIGNOFF FAIL** on `slack` alone among its measured checks: setup -113.5 ps at SS on 10
+dispatch outputs (-12.6 ps at TT) and shift hold -1.0 ps at FF on `scan_in[4]`; `electrical`
+failed only on a stale pending row of the eleventh pass, since removed, and the other 27 checks
+pass, `drc`, `lvs`, `ir` and `clocks` among them. The project's clock and layout reports pass at
+every level; flat timing fails (setup -122.9 ps at SS on the same outputs, hold -13.6 ps at FF
+on the write-back inputs into the slices). The setup miss comes from the top's placement: the
+dispatch outputs' chains run from the station in the channel's centre through buffers of the
+global placer towards the channel's east end and back before they drop to the south ports
+(design review L55). Commit ab270b1 removes those buffers at placement; `make signoff` has not
+run with it yet.
 
 Every open item is listed in `signoff/pending` with its figure. The earlier passes are recorded
 in `runs/`: in the *Seventh closure pass* (commit 8583d83) every level passed the
@@ -37,7 +35,9 @@ the slices' early macro read clocks). The *Eighth closure pass* (commit b07cb44)
 trimmed the slices' macro read clocks to their registers' mean (the slice alone spans 36.9 ps,
 100.7 ps before) and took in the slice-gap routing of commit f1f167e; the *Ninth
 closure pass* (commit 2c2ab05) let the slice's ECO swap scan registers to faster
-threshold flavours. The other records are *Sixth* to *Fourth closure pass*, *Third* and *Second
+threshold flavours. In the *Eleventh closure pass* (commit 8d92488), before the tolerance, the
+top missed setup by 11.6 ps at SS and had 27 pins over the slew limit, and the *Tenth closure
+pass* ended in the top's ECO. The other records are *Sixth* to *Fourth closure pass*, *Third* and *Second
 closure rebuild*, *Closure rebuild* and *First layout of every level*.
 
 The RTL is frozen at commit be952b0. A later change to `rtl/` needs a reason from a report, a
@@ -57,20 +57,20 @@ that gave it and the commit it was run on. Sign-off figures come from
 | Conflict-free stream | 1 per cycle, at most 9 cycles | 1 per cycle, 6 to 7 cycles | bench `+test=stream` | 048dee1 |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | sign-off `coverage` | slice 9344b6f, control c2a9307 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | top 29 and 20; slice and control pass the sign-off `mutants` check | sign-off `mutants` | 7208048 |
-| Setup at SS, sign-off | WNS 0 | eleventh pass: slice +1.4 ps, control +4.2 ps, top -11.6 ps (`dsp_opcode[10]`, 2 endpoints); seventh pass: slice +1.8 ps, control +0.4 ps, top +9.7 ps | run records *Eleventh closure pass*, *Seventh closure pass* | 8d92488, 8583d83 |
-| Hold at FF, sign-off | WNS 0 | eleventh pass: slice +3.2 ps, control +4.6 ps, top +4.0 ps; seventh pass: slice +4.7 ps, control +3.6 ps, top +4.2 ps | run records *Eleventh closure pass*, *Seventh closure pass* | 8d92488, 8583d83 |
-| Flat timing with parasitics | met at SS and FF | eleventh pass: func at SS setup -48.7 ps (the reset into control), hold +14.3 ps; at FF setup +112.5 ps, hold -5.7 ps (control into the station), func and shift alike; seventh pass: func at SS setup +4.9 ps, hold +9.5 ps, at FF hold -1.6 ps, shift at FF hold -5.7 ps | run records *Eleventh closure pass*, *Seventh closure pass* | 8d92488, 8583d83 |
-| Insertion delay | 600 ps (`clk`), 700 ps (`axi_clk`) | eleventh pass, top's clock report at SS: `clk` 517.3 to 636.5 ps (over, at `u_registers.response_data[30]`), `axi_clk` 513.2 to 518.2 ps; seventh pass: `clk` 530.9 to 553.1 ps | run records *Eleventh closure pass*, *Seventh closure pass* | 8d92488, 8583d83 |
-| Skew | 100 ps, flat across levels | eleventh pass: top's clock report 119.2 ps at SS and 102.5 ps at TT (over, one late register); sign-off port skew 45.6 ps at SS (limit 50 ps); flat 130.1 ps at SS and 103.5 ps at FF (over, the same register), each slice alone 38.3 ps or less; seventh pass: top's clock report 22.2 ps at SS, port skew 10.3 ps, flat 125.0 ps at SS | run records *Eleventh closure pass*, *Seventh closure pass* | 8d92488, 8583d83 |
-| Tap arrivals of the H-tree | within 25 ps | eleventh pass: 8.8 ps at SS (170.6 to 179.4 ps); seventh pass: 20.6 ps at SS and 15.7 ps at FF | `make clock-report-nidd_vrf-slow`, `-fast`; run records *Eleventh closure pass*, *Seventh closure pass* | 8d92488, 8583d83 |
+| Setup at SS, sign-off | WNS 0 | twelfth pass: slice +1.4 ps, control +4.2 ps, top **-113.5 ps** (`dsp_opcode[14]`, 10 endpoints; -12.6 ps at TT); seventh pass, before the tolerance: slice +1.8 ps, control +0.4 ps, top +9.7 ps | run records *Twelfth closure pass*, *Seventh closure pass* | 5e9e975, 8583d83 |
+| Hold at FF, sign-off | WNS 0 | twelfth pass: slice +3.2 ps, control +4.6 ps, top +6.4 ps in func and **-1.0 ps** in shift (`scan_in[4]`); seventh pass: slice +4.7 ps, control +3.6 ps, top +4.2 ps | run records *Twelfth closure pass*, *Seventh closure pass* | 5e9e975, 8583d83 |
+| Flat timing with parasitics | met at SS and FF | twelfth pass: **fail**, func at SS setup -122.9 ps (`dsp_opcode[14]`), hold -2.1 ps; at FF setup +32.4 ps, hold -13.6 ps (`wb_data[192]` into a slice), shift alike; seventh pass: func at SS setup +4.9 ps, hold +9.5 ps, at FF hold -1.6 ps, shift at FF hold -5.7 ps | run records *Twelfth closure pass*, *Seventh closure pass* | 5e9e975, 8583d83 |
+| Insertion delay | 600 ps (`clk`), 700 ps (`axi_clk`) | twelfth pass, top's clock report at SS: `clk` 523.4 to 548.9 ps, `axi_clk` 527.9 to 535.1 ps; slice 329.9 to 370.4 ps, control 346.0 to 388.9 ps from their clock pins | run record *Twelfth closure pass* | 5e9e975 |
+| Skew | 100 ps, flat across levels | twelfth pass: top's clock report 25.5 ps at SS, slice 40.5 ps, control 43.0 ps; sign-off port skew 12.0 ps at SS (limit 50 ps); flat 69.8 ps at SS and 63.1 ps at FF | run record *Twelfth closure pass* | 5e9e975 |
+| Tap arrivals of the H-tree | within 25 ps | twelfth pass: 18.6 ps at SS (170.6 to 189.2 ps), 16.2 ps at TT, 14.7 ps at FF | `make clock-report-nidd_vrf-slow`, `-typical`, `-fast`; run record *Twelfth closure pass* | 5e9e975 |
 | `wclk` early at FF | at least 50 ps | 59.5 to 86.4 ps | `make clock-report-vrf_slice-fast` | d641d6e |
-| Hold buffers | under 10% of cell area | eleventh pass: top 1.74% (clock report); fifth pass: slice 3.41%; third rebuild: control 1.31% | run records *Eleventh closure pass*, *Fifth closure pass*, *Third closure rebuild* | 8d92488, 00ffcf2, 15ec13a |
-| Clock-pin slew at TT, sign-off | 60 ps | eleventh pass: top 37.8 ps, slice 39.8 ps, control 23.9 ps | run record *Eleventh closure pass* (sign-off `clocks`) | 8d92488 |
-| Static IR drop, sign-off | 1% partitions, 2% top | eleventh pass: slice 0.83%, control 0.31%, top 1.54% | run record *Eleventh closure pass* (sign-off `ir`) | 8d92488 |
-| Router violations and DRC | none | eleventh pass: 0 at every level; DRC clean on the deck's windows (slice 36 of 112, control 36 of 44, top 113 of 561) | run record *Eleventh closure pass* | 8d92488 |
+| Hold buffers | under 10% of cell area | twelfth pass: top 3.80%, slice 3.23%, control 1.31% (clock reports) | run record *Twelfth closure pass* | 5e9e975 |
+| Clock-pin slew at TT, sign-off | 60 ps | twelfth pass: top 39.9 ps, slice 39.8 ps, control 23.9 ps | run record *Twelfth closure pass* (sign-off `clocks`) | 5e9e975 |
+| Static IR drop, sign-off | 1% partitions, 2% top | twelfth pass: slice 0.83%, control 0.31%, top 1.55% | run record *Twelfth closure pass* (sign-off `ir`) | 5e9e975 |
+| Router violations and DRC | none | twelfth pass: 0 at every level; DRC clean on the deck's windows (slice 36 of 112, control 36 of 44, top 113 of 561) | run record *Twelfth closure pass* | 5e9e975 |
 | Cells as placed (4 slices, control, top) | about 106,000 and 32 macros | 102,762 and 32 macros | `runs/first_synthesis.rst` | 4069b4d |
 | Utilization | 48% slice, 62% control at the start | 48% and 62% at the floorplan, 54.7% and 69.5% routed | `runs/closure.rst` | 4db1593, d641d6e |
-| Die | near 2:1, at most 53,500 um2 | 322.272 x 164.16 um, 1.96:1, 52,904 um2 | `runs/die_outline.rst` | be8d9b5 |
+| Die | near 2:1, at most 53,500 um2 | 322.272 x 165.78 um, 1.94:1, 53,426 um2 (north strip 3.78 um) | run record *Twelfth closure pass* | 5e9e975 |
 | Channels between partitions | at most 10 um | 4.32 um and 2.59 um | `runs/die_outline.rst` | be8d9b5 |
 | SLVT share | at most 35% of cells | slice 25.7%, control 11.7% | `make layout-report-LEVEL` | 4db1593, d641d6e |
 | Scan chains | at most 300 flops, inside one partition | 272 slice, 211 control, 103 top; every chain shifts on the placed partitions, and on the routed levels of the fifth pass (the top with 63 chains through its partitions' routed netlists) | `make scan-LEVEL`, `make scan-final-LEVEL`; `runs/fifth_pass.rst` | 14dd006, 803afd0 |
@@ -112,21 +112,23 @@ inputs is unchanged, so a new checkout rebuilds only what its files change.
 ## Status
 
 What is closed: SIGNOFF PASS at every level on the seventh closure pass's databases (the top
-in a second run after its stale pending row was removed), and both partitions' SIGNOFF PASS,
-with `--release` too, from one clean `make signoff` in the eleventh pass; the
-specification, the interface and both design reviews with the reviews of every layout; the RTL
-of every level, frozen; the bench, with 100% line and branch coverage; the reshaped floorplan
-(die 1.96:1 under the area goal), buffered ports and scan outputs, the grid derived from the
-current per feed point (top drop 1.54%), the partitions' trees built to one latency and the
-top's trees to the same latency at both corners, the H-tree with matched taps (within 20.6 ps
-at SS) and the forwarded `axi_aclk`; the ECO stage with its second pass judged one corner at a
-time, and the hand-off scripts with their failing cases.
+in a second run after its stale pending row was removed), before the clock-arrival tolerance was
+in the constraints, and both partitions' SIGNOFF PASS in the eleventh and twelfth passes' runs
+of `make signoff` (with `--release` too in the eleventh); the specification, the interface and
+both design reviews with the reviews of every layout; the RTL of every level, frozen, with the
+AXI reset fixes (design review A1, A2); the bench, with 100% line and branch coverage and an AXI
+checker that judges every edge after a release; the reshaped floorplan (die 1.94:1 under the area
+goal), buffered ports and scan outputs, the grid derived from the current per feed point (top
+drop 1.55%), the partitions' trees built to one latency and the top's trees to the same latency
+at both corners, the H-tree with matched taps (within 18.6 ps at SS) and the forwarded
+`axi_aclk`; the top's clock reports at every corner; the ECO stage with its second pass judged
+one corner at a time, and the hand-off scripts with their failing cases.
 
 What is open is listed in `signoff/pending`, each row with its figure. In short: the top's
-setup (-11.6 ps at SS) and slew (27 pins at SS) in the sign-off command, its clock reports (one
-late register: insertion 636.5 ps, skew 119.2 ps at SS), flat timing across the levels (setup
--48.7 ps at SS, hold -5.7 ps at FF, flat skew 130.1 ps), and the release run. Release 1.0 and
-the hand-off views wait for these.
+setup at SS (-113.5 ps) and TT (-12.6 ps) and its shift hold at FF (-1.0 ps) in the sign-off
+command, flat timing across the levels (setup -122.9 ps at SS, hold -13.6 ps at FF), the
+sustained workload's dispatch rate (eight of 16 seeds below 0.85), and the release run.
+Release 1.0 and the hand-off views wait for these.
 
 The project's own checks stand beside the sign-off command where it measures nothing: the scan
 shift simulation, the four-state simulation, the floorplan check, the clock and layout reports,
