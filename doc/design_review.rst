@@ -755,7 +755,10 @@ record *Closure rebuild*.
        The late read pointer is not addressed.
      - On the twelfth pass's global placement, 24 chains lost 24 buffers, and after
        legalization the outputs whose chain runs more than 40 um beyond the direct distance
-       fell from 34 to 10 (run record *Twelfth closure pass*). Not yet in a ``make signoff``.
+       fell from 34 to 10 (run record *Twelfth closure pass*). In the thirteenth pass's
+       ``make signoff`` the worst dispatch output after the tree, on placement estimates, went
+       from -164.0 to +0.5 ps, and the top's sign-off reads setup +2.6 ps at SS and hold +1.9 ps
+       at FF (run record *Thirteenth closure pass*).
    * - L37
      - The slice's second ECO pass stopped twice with a segmentation fault in OpenROAD at its
        first cell swap: ``repair_timing`` takes detailed-routing parasitics when every net is
@@ -851,4 +854,5 @@ the constraints against *Nidd-VRF interface* and the requirements.
        and sets every minimum delay to its negative, commit 38d8ad8.
      - The top's sign-off ``slack`` check in the run record *Twelfth closure pass*, which with
        the tolerance misses setup by 113.5 ps at SS on dispatch outputs (L55) and shift hold by
-       1.0 ps at FF on ``scan_in[4]``.
+       1.0 ps at FF on ``scan_in[4]``; in the thirteenth pass, with L55's step, it passes with
+       setup +2.6 ps at SS and hold +1.9 ps at FF (run record *Thirteenth closure pass*).

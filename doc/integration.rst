@@ -202,19 +202,19 @@ mean as the reference pin of every ``clk`` port delay.
      - Arrival from the ``clk`` pin (ps)
      - Tolerance (ps)
    * - SS
-     - 499.3
+     - 499.1
      - 25
    * - TT
-     - 370.9
+     - 370.4
      - 20
    * - FF
-     - 297.5
+     - 296.9
      - 15
 
-The arrivals are the sign-off command's mean ``clk`` arrival at the top's port registers in
-the top's sign-off of the twelfth closure pass (run record *Twelfth closure pass*, commit
-5e9e975). That layout is not signed off, so the chip's tree must be balanced again to the
-layout that signs off, and these figures change with it.
+The arrivals are the sign-off command's mean ``clk`` arrival at the top's 332 port registers in
+the top's sign-off of the thirteenth closure pass (run record *Thirteenth closure pass*, commit
+5f627af on the layout of commit ab270b1), where every level gives SIGNOFF PASS. The port
+registers lie within 11.7 ps of the mean at SS.
 
 AXI clock
 ---------

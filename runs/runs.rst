@@ -869,3 +869,33 @@ sign-off command's figures with the built trees and extracted parasitics, and th
      - 
      - 
      - *Twelfth closure pass*
+   * - thirteenth pass, ``make signoff`` on ab270b1 (L55's placement step), top after its ECO's first pass; sign-off again on 5f627af without the stale slack rows
+     - ``nidd_vrf``
+     - GDS; SIGNOFF PASS, 28 checks passed
+     - +2.6
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 678
+     - *Thirteenth closure pass*
+   * - thirteenth pass, the same run, ``make flat-timing``
+     - flat
+     - fail: setup at SS, hold at FF; flat skew 68.1 ps at SS
+     - -4.0
+     - -10.1
+     - -13.5
+     - 
+     - 
+     - 
+     - *Thirteenth closure pass*
+   * - ``signoff run --release`` on a6d2d4f, partitions of the twelfth pass
+     - ``vrf_ctrl``, ``vrf_slice``
+     - SIGNOFF PASS, 27 and 28 checks passed
+     - +4.2, +1.4
+     - 0
+     - +4.6, +3.2
+     - 
+     - 0
+     - 
+     - *Thirteenth closure pass*

@@ -1,18 +1,18 @@
 name,figure,value
 nidd_vrf,bench_dispatch_rate,0.851
-nidd_vrf,cell_area_um2,686.514
+nidd_vrf,cell_area_um2,677.853
 nidd_vrf,core_area_um2,52793.6
 nidd_vrf,die_area_um2,53426.3
 nidd_vrf,excepted_endpoints,150
 nidd_vrf,exceptions,9
-nidd_vrf,hold_slack_ns,-0.001014
+nidd_vrf,hold_slack_ns,0.001916
 nidd_vrf,max_delays_ns,1
 nidd_vrf,period_ns,1
-nidd_vrf,power_mw,291.571
-nidd_vrf,setup_slack_ns,-0.113469
+nidd_vrf,power_mw,291.459
+nidd_vrf,setup_slack_ns,0.002581
 nidd_vrf,synth_cells,2404
 nidd_vrf,timed_endpoints,7206
-nidd_vrf,wire_length_um,114145
+nidd_vrf,wire_length_um,108855
 vrf_ctrl,bench_dispatch_rate,0.851
 vrf_ctrl,cell_area_um2,1885.06
 vrf_ctrl,core_area_um2,2713.63

@@ -8,24 +8,21 @@ configuration and conflict statistics sit behind AXI4-Lite. The block is built i
 1.0 GHz as four hardened lane slices (`vrf_slice`), a control partition (`vrf_ctrl`) and top
 logic (`nidd_vrf`), with 32 macros.
 
-![Routed top level of the twelfth closure pass](runs/pictures/nidd_vrf_twelfth_routed.png)
+![Routed top level of the thirteenth closure pass](runs/pictures/nidd_vrf_thirteenth_routed.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The twelfth closure pass
-(run record *Twelfth closure pass*) is `make signoff` on commit 5e9e975, from an empty `build/`
-on a new machine, with the AXI reset fixes (design review A1, A2), the clock-arrival tolerance
-in the top's port constraints (A5) and the slew limit on the partitions' view inputs (L54). In it
-both partitions give **SIGNOFF PASS**: the slice (`vrf_slice`) with setup +1.4 ps at SS and hold
-+3.2 ps at FF, control (`vrf_ctrl`) with +4.2 ps and +4.6 ps. The top (`nidd_vrf`) gives
-**SIGNOFF FAIL** on `slack` alone among its measured checks: setup -113.5 ps at SS on 10
-dispatch outputs (-12.6 ps at TT) and shift hold -1.0 ps at FF on `scan_in[4]`; `electrical`
-failed only on a stale pending row of the eleventh pass, since removed, and the other 27 checks
-pass, `drc`, `lvs`, `ir` and `clocks` among them. The project's clock and layout reports pass at
-every level; flat timing fails (setup -122.9 ps at SS on the same outputs, hold -13.6 ps at FF
-on the write-back inputs into the slices). The setup miss comes from the top's placement: the
-dispatch outputs' chains run from the station in the channel's centre through buffers of the
-global placer towards the channel's east end and back before they drop to the south ports
-(design review L55). Commit ab270b1 removes those buffers at placement; `make signoff` has not
-run with it yet.
+In the thirteenth closure pass (run record *Thirteenth closure pass*) **every level gives
+SIGNOFF PASS** in the sign-off command: the slice (`vrf_slice`) with setup +1.4 ps at SS and
+hold +3.2 ps at FF, control (`vrf_ctrl`) with +4.2 ps and +4.6 ps, both also with `--release`
+(commit a6d2d4f), and the top (`nidd_vrf`) with setup +2.6 ps and hold +1.9 ps (SIGNOFF PASS, 28 checks passed,
+commit 5f627af). That pass is `make signoff` on commit ab270b1, whose top placement removes
+the global placer's buffers on detoured chains to the south outputs (design review L55), with
+the AXI reset fixes (design review A1, A2), the clock-arrival tolerance in the top's port
+constraints (A5) and the slew limit on the partitions' view inputs (L54). Release 1.0 has not
+been made: two targets that the sign-off command does not judge are open in `signoff/pending`,
+flat timing across the levels (setup -4.0 ps at SS, hold -13.5 ps at FF on the write-back inputs
+into the slices) and the sustained workload's dispatch rate (eight of 16 seeds below 0.85). The
+*Twelfth closure pass* (commit 5e9e975), the same design before L55's step, missed the top's
+setup by 113.5 ps at SS.
 
 Every open item is listed in `signoff/pending` with its figure. The earlier passes are recorded
 in `runs/`: in the *Seventh closure pass* (commit 8583d83) every level passed the
@@ -57,17 +54,17 @@ that gave it and the commit it was run on. Sign-off figures come from
 | Conflict-free stream | 1 per cycle, at most 9 cycles | 1 per cycle, 6 to 7 cycles | bench `+test=stream` | 048dee1 |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | sign-off `coverage` | slice 9344b6f, control c2a9307 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | top 29 and 20; slice and control pass the sign-off `mutants` check | sign-off `mutants` | 7208048 |
-| Setup at SS, sign-off | WNS 0 | twelfth pass: slice +1.4 ps, control +4.2 ps, top **-113.5 ps** (`dsp_opcode[14]`, 10 endpoints; -12.6 ps at TT); seventh pass, before the tolerance: slice +1.8 ps, control +0.4 ps, top +9.7 ps | run records *Twelfth closure pass*, *Seventh closure pass* | 5e9e975, 8583d83 |
-| Hold at FF, sign-off | WNS 0 | twelfth pass: slice +3.2 ps, control +4.6 ps, top +6.4 ps in func and **-1.0 ps** in shift (`scan_in[4]`); seventh pass: slice +4.7 ps, control +3.6 ps, top +4.2 ps | run records *Twelfth closure pass*, *Seventh closure pass* | 5e9e975, 8583d83 |
-| Flat timing with parasitics | met at SS and FF | twelfth pass: **fail**, func at SS setup -122.9 ps (`dsp_opcode[14]`), hold -2.1 ps; at FF setup +32.4 ps, hold -13.6 ps (`wb_data[192]` into a slice), shift alike; seventh pass: func at SS setup +4.9 ps, hold +9.5 ps, at FF hold -1.6 ps, shift at FF hold -5.7 ps | run records *Twelfth closure pass*, *Seventh closure pass* | 5e9e975, 8583d83 |
-| Insertion delay | 600 ps (`clk`), 700 ps (`axi_clk`) | twelfth pass, top's clock report at SS: `clk` 523.4 to 548.9 ps, `axi_clk` 527.9 to 535.1 ps; slice 329.9 to 370.4 ps, control 346.0 to 388.9 ps from their clock pins | run record *Twelfth closure pass* | 5e9e975 |
-| Skew | 100 ps, flat across levels | twelfth pass: top's clock report 25.5 ps at SS, slice 40.5 ps, control 43.0 ps; sign-off port skew 12.0 ps at SS (limit 50 ps); flat 69.8 ps at SS and 63.1 ps at FF | run record *Twelfth closure pass* | 5e9e975 |
-| Tap arrivals of the H-tree | within 25 ps | twelfth pass: 18.6 ps at SS (170.6 to 189.2 ps), 16.2 ps at TT, 14.7 ps at FF | `make clock-report-nidd_vrf-slow`, `-typical`, `-fast`; run record *Twelfth closure pass* | 5e9e975 |
+| Setup at SS, sign-off | WNS 0 | thirteenth pass: slice +1.4 ps, control +4.2 ps, top +2.6 ps; twelfth pass: top -113.5 ps (`dsp_opcode[14]`) | run records *Thirteenth closure pass*, *Twelfth closure pass* | ab270b1 and 5f627af, 5e9e975 |
+| Hold at FF, sign-off | WNS 0 | thirteenth pass: slice +3.2 ps, control +4.6 ps, top +1.9 ps (shift; +9.0 ps in func) | run record *Thirteenth closure pass* | ab270b1 and 5f627af |
+| Flat timing with parasitics | met at SS and FF | thirteenth pass: **fail**, func at SS setup -4.0 ps (`dsp_dst_bank[1]`), hold -1.0 ps; at FF setup +147.4 ps, hold -13.5 ps (`wb_data[188]` into a slice), shift alike | run record *Thirteenth closure pass* | ab270b1 |
+| Insertion delay | 600 ps (`clk`), 700 ps (`axi_clk`) | thirteenth pass, top's clock report at SS: `clk` 523.1 to 547.3 ps, `axi_clk` 529.2 to 535.3 ps; slice 329.9 to 370.4 ps, control 346.0 to 388.9 ps from their clock pins (twelfth pass, the same partitions) | run records *Thirteenth closure pass*, *Twelfth closure pass* | ab270b1, 5e9e975 |
+| Skew | 100 ps, flat across levels | thirteenth pass: top's clock report 24.2 ps at SS; flat 68.1 ps at SS and 62.1 ps at FF; slice 40.5 ps, control 43.0 ps (twelfth pass) | run records *Thirteenth closure pass*, *Twelfth closure pass* | ab270b1, 5e9e975 |
+| Tap arrivals of the H-tree | within 25 ps | thirteenth pass: 18.7 ps at SS, 16.1 ps at TT | `make clock-report-nidd_vrf-slow`, `-typical`, `-fast`; run record *Thirteenth closure pass* | ab270b1 |
 | `wclk` early at FF | at least 50 ps | 59.5 to 86.4 ps | `make clock-report-vrf_slice-fast` | d641d6e |
-| Hold buffers | under 10% of cell area | twelfth pass: top 3.80%, slice 3.23%, control 1.31% (clock reports) | run record *Twelfth closure pass* | 5e9e975 |
-| Clock-pin slew at TT, sign-off | 60 ps | twelfth pass: top 39.9 ps, slice 39.8 ps, control 23.9 ps | run record *Twelfth closure pass* (sign-off `clocks`) | 5e9e975 |
-| Static IR drop, sign-off | 1% partitions, 2% top | twelfth pass: slice 0.83%, control 0.31%, top 1.55% | run record *Twelfth closure pass* (sign-off `ir`) | 5e9e975 |
-| Router violations and DRC | none | twelfth pass: 0 at every level; DRC clean on the deck's windows (slice 36 of 112, control 36 of 44, top 113 of 561) | run record *Twelfth closure pass* | 5e9e975 |
+| Hold buffers | under 10% of cell area | thirteenth pass: top 4.19%; slice 3.23%, control 1.31% (clock reports) | run records *Thirteenth closure pass*, *Twelfth closure pass* | ab270b1, 5e9e975 |
+| Clock-pin slew at TT, sign-off | 60 ps | thirteenth pass: top 43.3 ps; twelfth pass: slice 39.8 ps, control 23.9 ps | run records *Thirteenth closure pass*, *Twelfth closure pass* (sign-off `clocks`) | 5f627af, 5e9e975 |
+| Static IR drop, sign-off | 1% partitions, 2% top | thirteenth pass: top 1.55%; twelfth pass: slice 0.83%, control 0.31% | run records *Thirteenth closure pass*, *Twelfth closure pass* (sign-off `ir`) | 5f627af, 5e9e975 |
+| Router violations and DRC | none | thirteenth pass: 0 at the top, DRC clean on 113 of its 561 windows; twelfth pass: 0 in the partitions, clean on 36 of 112 (slice) and 36 of 44 (control) windows | run records *Thirteenth closure pass*, *Twelfth closure pass* | 5f627af, 5e9e975 |
 | Cells as placed (4 slices, control, top) | about 106,000 and 32 macros | 102,762 and 32 macros | `runs/first_synthesis.rst` | 4069b4d |
 | Utilization | 48% slice, 62% control at the start | 48% and 62% at the floorplan, 54.7% and 69.5% routed | `runs/closure.rst` | 4db1593, d641d6e |
 | Die | near 2:1, at most 53,500 um2 | 322.272 x 165.78 um, 1.94:1, 53,426 um2 (north strip 3.78 um) | run record *Twelfth closure pass* | 5e9e975 |
@@ -111,24 +108,21 @@ inputs is unchanged, so a new checkout rebuilds only what its files change.
 
 ## Status
 
-What is closed: SIGNOFF PASS at every level on the seventh closure pass's databases (the top
-in a second run after its stale pending row was removed), before the clock-arrival tolerance was
-in the constraints, and both partitions' SIGNOFF PASS in the eleventh and twelfth passes' runs
-of `make signoff` (with `--release` too in the eleventh); the specification, the interface and
-both design reviews with the reviews of every layout; the RTL of every level, frozen, with the
-AXI reset fixes (design review A1, A2); the bench, with 100% line and branch coverage and an AXI
-checker that judges every edge after a release; the reshaped floorplan (die 1.94:1 under the area
-goal), buffered ports and scan outputs, the grid derived from the current per feed point (top
-drop 1.55%), the partitions' trees built to one latency and the top's trees to the same latency
-at both corners, the H-tree with matched taps (within 18.6 ps at SS) and the forwarded
-`axi_aclk`; the top's clock reports at every corner; the ECO stage with its second pass judged
-one corner at a time, and the hand-off scripts with their failing cases.
+What is closed: SIGNOFF PASS at every level in the thirteenth closure pass, with the
+clock-arrival tolerance in the constraints, and with `--release` on both partitions; the
+specification, the interface and both design reviews with the reviews of every layout; the RTL
+of every level, frozen, with the AXI reset fixes (design review A1, A2); the bench, with 100%
+line and branch coverage and an AXI checker that judges every edge after a release; the
+reshaped floorplan (die 1.94:1 under the area goal), buffered ports and scan outputs, the grid
+derived from the current per feed point, the partitions' trees built to one latency and the
+top's trees to the same latency at both corners, the H-tree with matched taps and the forwarded
+`axi_aclk`; the clock and layout reports at every corner; the ECO stage with its second pass
+judged one corner at a time, and the hand-off scripts with their failing cases.
 
-What is open is listed in `signoff/pending`, each row with its figure. In short: the top's
-setup at SS (-113.5 ps) and TT (-12.6 ps) and its shift hold at FF (-1.0 ps) in the sign-off
-command, flat timing across the levels (setup -122.9 ps at SS, hold -13.6 ps at FF), the
-sustained workload's dispatch rate (eight of 16 seeds below 0.85), and the release run.
-Release 1.0 and the hand-off views wait for these.
+What is open is listed in `signoff/pending`, each row with its figure: flat timing across the
+levels (setup -4.0 ps at SS, hold -13.5 ps at FF), the sustained workload's dispatch rate
+(eight of 16 seeds below 0.85), and with them the release run of the top, release 1.0 and the
+hand-off views.
 
 The project's own checks stand beside the sign-off command where it measures nothing: the scan
 shift simulation, the four-state simulation, the floorplan check, the clock and layout reports,
